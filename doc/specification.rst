@@ -1,0 +1,446 @@
+Elaenia-SEQ specification
+=========================
+
+Elaenia-SEQ (top module ``elaenia_seq``) is the match and literal sequencer of
+an LZ4/Snappy compression engine. Each core clock it accepts one step from the
+match finder: sixteen raw bytes and sixteen match proposals. It resolves the
+proposals against the coverage carried from earlier steps, forms match records,
+gathers the bytes that no match covers into a packed literal stream, and hands
+both to the output formatter on its east edge. It is one flat hardened block on
+ASAP7, closed at 1.0 GHz at the SS corner (0.63 V, 100 C). The ports and
+registers are specified in the interface document; this document gives the
+function, the pipeline, the memories, clocking and reset, and the physical plan.
+
+Steps and blocks
+----------------
+
+A step is one transfer on the west stream. Steps are numbered from 0 after
+every window restart. The raw part of step *s* holds the sixteen bytes that
+the match finder read in that cycle. The proposal part of step *s* describes
+the bytes that arrived as the raw part of step *s* - *D*, where *D* is the
+applied PROP_DELAY (16 to 192). The window keeps raw bytes until their
+proposals arrive.
+
+A block is a run of consecutive proposal steps. Its first step carries
+``in_prop_first`` and the block length *E* (1 to 65,536 bytes) on
+``in_prop_block_bytes``. Step *k* of a block has base position *b* = 16 *k*,
+and lane *i* describes byte *b* + *i*. Positions are block-relative 17-bit
+byte indices. The block's last step is the first one with *b* + 16 >= *E*;
+its lanes at or beyond *E* are ignored, as are the raw bytes behind them.
+A step whose ``in_prop_valid`` is low carries no proposal part. Inside an open
+block such a step is skipped: it leaves the block open and does not advance
+*b*, so a block's proposal steps need not be consecutive transfers.
+
+Coverage rule
+-------------
+
+The carried coverage *C* is the end of the block's last taken match, and 0 at
+the block's start. Every byte below *C* has been accounted for by a record or
+by the literal stream.
+
+For lane *i* with length *L* and offset *O* the proposal covers [*p*, *e*)
+with *p* = *b* + *i* and *e* = min(*p* + *L*, *E*\ :sub:`clip`), where
+*E*\ :sub:`clip` is *E* - 5 for LZ4 and *E* for Snappy. With *M* the applied
+MIN_MATCH (4 to 16), the lane's threshold is
+
+* *t* = min(*e* - *M*, *E* - 12) for LZ4,
+* *t* = *e* - *M* for Snappy.
+
+All of *e*, *t* and the clipped ends are formed as 18-bit signed values, so
+that none of *e* - *M*, *E* - 5 and *E* - 12 can wrap. A lane is enabled when
+*L* is not 0, *O* is not 0, *p* < *E* and *p* <= *t*. An LZ4 block shorter
+than 13 bytes therefore has no enabled lane.
+
+The lanes of a step are resolved in order 0 to 15. Lane *i* is taken exactly
+when it is enabled and *C* <= *t*; *C* then becomes *e*. This is the same as
+taking a proposal when it extends coverage by at least *M* bytes
+(*e* - max(*C*, *p*) >= *M*) and, for LZ4, when its trimmed start is at most
+*E* - 12. Because *e* is already clipped, every LZ4 block ends with at least
+five literal bytes and no match starts within its last twelve.
+
+Records
+-------
+
+Each taken lane produces one record. With *C*\ :sub:`prev` the coverage
+before the lane was taken:
+
+* trimmed start *a* = max(*C*\ :sub:`prev`, *p*),
+* literal length = *a* - *C*\ :sub:`prev` (the literal bytes that come
+  before the match, possibly spread over many earlier steps),
+* match length = *e* - *a*, at least *M*,
+* offset = *O*, unchanged by the trim.
+
+Every block ends with exactly one record whose block-end flag is set:
+
+* When the block's last step takes at least one match, its last record carries
+  the flag, and its trailing length holds *E* - *C* (0 to 15, and 5 or more for
+  LZ4). These are the literal bytes that follow the block's last match.
+* When the last step takes no match, a closing record is formed with literal
+  length *E* - *C*, match length 0, offset 0 and trailing length 0.
+
+Trailing length is 0 on every other record. A decoder therefore copies, for
+each record in order, the literal length in bytes from the literal stream, then
+the match, then, on the block's final record, the trailing length in bytes from
+the literal stream.
+
+Literals
+--------
+
+A byte *x* of a step is a literal when *x* < *E*, *x* >= *C* at the start of
+the step, and *x* lies in no taken interval [*a*, *e*) of the step. The literal
+bytes of a step enter the literal stream in byte order. The stream is
+continuous across steps and blocks: it holds exactly the literal bytes that
+the records account for, in record order, and nothing else.
+
+The packer fills 16-byte words from byte 0 upward. A word leaves when it holds
+sixteen bytes, or as a partial word when its oldest byte has been held for
+four cycles, so that no literal misses the latency bound. ``lit_bytes`` gives
+the number of valid bytes (1 to 16) and the unused bytes are zero. A word can
+hold the last literals of one block and the first of the next; the formatter
+splits the stream by the records' literal and trailing lengths.
+
+Steps without output
+--------------------
+
+A step produces no record and no literal when it is a lead-in step, when it has
+no proposal part, or when its proposal part is discarded by a protocol error.
+Its raw part is stored in the window in every case.
+
+Lead-in
+~~~~~~~
+
+After every window restart (a core reset, or a capture that changes
+PROP_DELAY) the first *D* accepted steps are lead-in: their raw parts fill the
+window, and no proposal can refer to them yet. Step *D* is the first that may
+carry a proposal part, which then describes step 0's raw bytes.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+Each error is checked at intake, sets its sticky STATUS bit and raises the
+protocol-error count by one for the step, however many errors the step has.
+No error stalls the pipeline or makes an output unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - condition
+     - outcome
+   * - LEAD_IN
+     - ``in_prop_valid`` high in a lead-in step
+     - proposal part discarded
+   * - FIRST_WHILE_OPEN
+     - ``in_prop_first`` high while a block is open
+     - proposal part discarded; the open block stays open
+   * - BLOCK_LENGTH
+     - ``in_prop_first`` high, no block open, and a block length of 0 or more
+       than 65,536
+     - proposal part discarded; no block is opened
+   * - NO_BLOCK
+     - ``in_prop_valid`` high, ``in_prop_first`` low, and no block open
+     - proposal part discarded
+   * - ZERO_OFFSET
+     - in a step whose proposal part is used, a lane inside the block with a
+       nonzero length and offset 0
+     - that lane is treated as having no proposal; the rest of the step is
+       processed normally
+
+The checks are made in the order of the table, and a step raises at most one of
+the first four. ZERO_OFFSET is checked only in a step whose proposal part is
+used, and can come with none of the others.
+
+Block cut
+~~~~~~~~~
+
+When a capture changes any field of the applied configuration while a block is
+open, the block is closed before the new configuration takes effect. A closing
+record is formed with literal length max(0, *B* - *C*), where *B* is the base
+of the block's next step (16 times the steps processed), match length 0,
+offset 0, trailing length 0 and the block-end flag set. The literals already
+sent are thereby accounted for, and the decoded block is the first max(*B*,
+*C*) bytes of the original. STATUS.CUT is set and the block is counted. The
+closing record is formed ahead of every step accepted under the new
+configuration.
+
+Pipeline
+--------
+
+Stage *n* holds a step in the cycle after the *n*-th rising edge that follows
+its acceptance; stage 0 is the west port register, loaded at the accepting
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - 0
+     - ``seq_intake``
+     - west port register and two-entry skid buffer
+   * - 1
+     - ``seq_intake``
+     - block tracking, lane positions and ends, clipping, thresholds,
+       enables, protocol errors; window write (two raw steps combined)
+   * - 2
+     - ``seq_scan``
+     - successor search: for each lane *j*, the next lane *k* > *j* that
+       *e*\ :sub:`j` would take (enabled and *e*\ :sub:`j` <= *t*\ :sub:`k`)
+   * - 3, 4
+     - ``seq_scan``
+     - pointer doubling: for each lane *j* as the first taken lane, the final
+       coverage *G*\ :sub:`j` and the mask of lanes taken after it
+   * - 5
+     - ``seq_scan``
+     - recurrence: the first enabled lane *j* with *C* <= *t*\ :sub:`j`
+       selects *G*\ :sub:`j` and its mask, else *C* holds; window read issued
+   * - 6
+     - ``seq_trim``
+     - trimmed starts, record fields, literal mask, record count *r* and
+       group count *g*; window data registered
+   * - 7
+     - ``seq_trim``, ``seq_literal``
+     - records compacted into SLOTS slots per cycle for *g* cycles; byte
+       crossbar gathers the literals
+   * - 8
+     - ``seq_outfifo``, ``seq_literal``
+     - record FIFO write, or bypass into the east record register; literal
+       packing
+   * - 9
+     - ``seq_outfifo``
+     - literal FIFO write, or bypass into the east literal register
+
+The recurrence in stage 5 is the only loop from one step into the next. Its
+path is a 17-bit comparison per lane, a 16-lane priority pick and a 16-to-1
+selection, with *C* reset to 0 by the block's first step. Everything that does
+not depend on *C* is computed in stages 1 to 4.
+
+Record groups
+~~~~~~~~~~~~~
+
+A step forms *r* records (its taken lanes, plus a closing record when it is a
+block's last step and takes none, or a cut). Stage 7 sends them to the record
+FIFO in *g* = max(1, ceil(*r* / SLOTS)) transfers, SLOTS records each except
+the last, in record order from slot 0. A transfer never holds records of two
+steps, and a step with no record sends no transfer. The count *g* is formed and
+registered in stage 6, so the ``advance`` enable that holds stages 0 to 7 is
+already low in a heavy step's first cycle in stage 7. Each extra cycle delays
+every step behind it by one cycle.
+
+Latency
+~~~~~~~
+
+The latency of a step is counted in cycles from the rising edge that accepts it
+on the west port to the rising edge at which the east port could first take its
+last record or its last literal byte (``rec_valid`` or ``lit_valid`` high with
+that item on the port). Without back-pressure (``rec_ready`` and ``lit_ready``
+high since the step was accepted):
+
+* a record leaves 9 cycles after its step's acceptance, plus *g* - 1 for the
+  later transfers of a heavy step,
+* a literal byte leaves 10 to 14 cycles after its step's acceptance (10 when
+  its word fills at once, up to 14 through the four-cycle age flush).
+
+The bound is 14 cycles for every step when neither the step nor any of the
+nine steps accepted before it needs more than one record transfer (*g* = 1).
+Otherwise a step's latency can exceed 14 by at most the sum of *g* - 1 over
+itself and those nine steps.
+
+Throughput
+~~~~~~~~~~
+
+With the east port ready and no step that needs more than one record transfer,
+``in_ready`` stays high in every cycle while the core is active, so the block
+takes 16 bytes per cycle. Each extra record transfer costs one cycle.
+``in_ready`` also falls when the free FIFO entries no longer cover the
+worst-case output of every step in flight.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organization
+   * - literal window
+     - 4 x fakeram_256x64 (``u_bank0`` to ``u_bank3``)
+     - 256 rows of two raw steps: banks 0 and 1 hold the even step (bytes 0
+       to 7 and 8 to 15), banks 2 and 3 the odd step; 512 step slots
+   * - literal FIFO
+     - 2 x fakeregfile_128x64 (``u_lit_lo``, ``u_lit_hi``)
+     - 128 words of 128 bits; the 5-bit byte count of each word is kept in
+       flip-flops beside the macros
+   * - record FIFO
+     - 4 x fakeregfile_128x64 (``u_rec0`` to ``u_rec3``)
+     - 128 transfers, one macro for each record slot
+
+Window schedule
+~~~~~~~~~~~~~~~
+
+Raw step *s* belongs to slot *s* mod 512, in row (*s* mod 512) / 2. An even
+step waits in the combine register until the odd step that follows it reaches
+stage 1, and the row is then written in all four banks at once. From step *D*
+onward every step reads its raw step *s* - *D* in stage 5: when *s* - *D* is
+even the whole row is read and its odd half is held for the next step, and when
+it is odd the held half is used. Each bank therefore sees at most one write and
+one read for every two steps. A read has priority; a write that meets a read in
+the same cycle waits one cycle in the one-row write buffer, and the schedule
+never leaves two writes waiting. A raw step is read at least *D* steps after
+it was written, and the window needs at most *D* + 12 slots.
+
+Record FIFO word
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 16:0
+     - literal length
+   * - 32:17
+     - match length
+   * - 48:33
+     - offset
+   * - 49
+     - block end
+   * - 53:50
+     - trailing length
+   * - 54
+     - slot valid
+   * - 63:55
+     - zero
+
+Both FIFOs write and read on ``clk`` at both ports. An entry is read at the
+earliest in the cycle after it was written, so a FIFO never reads and writes
+one address in the same cycle. When a FIFO and the east register behind it
+are empty, a new transfer is loaded straight into the east register
+(bypass), which is what the nominal latency assumes.
+
+Credits
+~~~~~~~
+
+``in_ready`` is high only while each FIFO has enough free entries for the
+worst-case output of every step that can be in flight between the west port
+and the FIFO write: ceil(16 / SLOTS) record transfers and two literal words
+for each. The pipeline itself never waits on the east port, so steps in
+flight always drain.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 1.000 ns (5 ns in scan shift)
+     - every macro and all logic except the APB registers
+   * - ``apb_pclk``
+     - 10.0 ns, asynchronous to ``clk`` (5 ns in scan shift)
+     - ``seq_regs`` APB side only
+
+``clk`` enters at the middle of the south edge. Clock gates (``seq_clock_gate``,
+an integrated clock gate whose test enable is ``scan_en``) sit on each
+pipeline stage group, driven by ``advance``, and on the register banks. The
+macro clock pins are not gated.
+
+Crossings
+~~~~~~~~~
+
+All crossings between the two clocks go through ``seq_sync`` (two flip-flops)
+or are held data qualified by one:
+
+* CTRL.ENABLE crosses to the core through ``seq_sync``. The configuration
+  words are held stable by the APB side whenever ENABLE or ACTIVE is set, and
+  the core samples them only while its synchronized ENABLE is high.
+* ACTIVE, CORE_RESET, IDLE and each sticky error bit cross to the APB side
+  through ``seq_sync``.
+* A counter snapshot is a toggle request from the APB side and a toggle
+  acknowledge from the core, each through ``seq_sync``. The core copies all
+  counters into its snapshot bank in one cycle when it sees the request, then
+  toggles the acknowledge; the APB side reads the bank only when the
+  synchronized acknowledge equals the request, and the bank does not change
+  until the next request.
+
+Resets
+------
+
+``rst_n`` (core) and ``apb_presetn`` (APB) are active low. Each passes a
+two-flip-flop synchronizer in its own domain and then acts synchronously,
+because the ASAP7 scan flip-flop has no reset pin. Assertion and release both
+take effect on the second edge of the domain's clock, so each clock must run
+during its reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+From the edge at which the core reset takes effect until the core is active
+again, ``in_ready``, ``rec_valid`` and ``lit_valid`` are low. Every step in
+flight, including those accepted while ``rst_n`` passed its synchronizer, is
+discarded, as are the FIFOs, the packer, the window, the open block and the
+counters. Records or literal words offered in the two cycles before the reset
+takes effect may or may not be taken; the formatter is reset with the
+sequencer and discards the partial block. The APB side keeps running:
+accesses complete, the configuration registers keep their values, STATUS
+shows CORE_RESET, and counters read as zero. After release, if ENABLE is set,
+the core captures the configuration, restarts the window and raises
+``in_ready``; the first *D* steps are then lead-in.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+The APB registers return to their defaults, which clears ENABLE. While the APB
+logic is in reset ``apb_pready`` is low, so no access completes. The core
+sees ENABLE fall and behaves as for a cleared ENABLE: ``in_ready`` falls,
+the steps in flight drain normally to the east port, and the window, the open
+block, the counters and the applied configuration are kept. Software then
+writes the configuration and sets ENABLE again; with the same configuration
+the stream resumes where it stopped.
+
+Enable and configuration capture
+--------------------------------
+
+The core accepts steps only while its synchronized ENABLE is high and its
+configuration has been captured. Clearing ENABLE lowers ``in_ready`` within
+four ``clk`` cycles of the APB write and keeps all state; the steps already
+accepted finish normally. When the core sees ENABLE high, is out of reset and
+has no step in flight, it captures FORMAT, MIN_MATCH and PROP_DELAY (the
+applied configuration) and sets ACTIVE. A capture after a core reset, or one
+that changes PROP_DELAY, restarts the window. A capture that changes any field
+while a block is open first cuts that block. ACTIVE falls when the core sees
+ENABLE low. The configuration registers can be written only while both ENABLE
+and ACTIVE are clear, so the registers and the applied configuration never
+disagree while the core is active.
+
+Counters
+--------
+
+Seven 48-bit counters run in the core clock domain and wrap. They are read
+through the snapshot bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts
+   * - STEPS
+     - steps accepted on the west port
+   * - BLOCKS
+     - records with the block-end flag (block ends and cuts)
+   * - RECORDS
+     - records, closing records included
+   * - LITERAL_BYTES
+     - literal bytes entering the packer
+   * - MATCH_BYTES
+     - the sum of the records' match lengths
+   * - STALL_CYCLES
+     - cycles with ``in_valid`` high and ``in_ready`` low while the core is
+       out of reset
+   * - PROTOCOL_ERRORS
+     - steps that raised at least one protocol error
