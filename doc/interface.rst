@@ -303,7 +303,9 @@ Requests that meet
    * - counter snapshot while a counter counts
      - the snapshot holds every counter's value before that cycle's count
    * - two protocol errors in one step
-     - each sets its sticky bit; PROTOCOL_ERRORS rises by one
+     - the step-level errors exclude each other by their order of checks, so
+       this is two lanes with offset 0: ZERO_OFFSET is set once and
+       PROTOCOL_ERRORS rises by one
    * - ENABLE set again with the same configuration
      - no restart: the window, the open block and the packer resume
    * - ENABLE set with a changed PROP_DELAY

@@ -73,8 +73,8 @@ before the lane was taken:
 Every block ends with exactly one record whose block-end flag is set:
 
 * When the block's last step takes at least one match, its last record carries
-  the flag, and its trailing length holds *E* - *C* (0 to 15, and 5 or more for
-  LZ4). These are the literal bytes that follow the block's last match.
+  the flag, and its trailing length holds *E* - *C* (at most 16 - *M*, and 5
+  or more for LZ4). These are the literal bytes that follow the block's last match.
 * When the last step takes no match, a closing record is formed with literal
   length *E* - *C*, match length 0, offset 0 and trailing length 0.
 
@@ -131,11 +131,11 @@ No error stalls the pipeline or makes an output unknown.
      - ``in_prop_valid`` high in a lead-in step
      - proposal part discarded
    * - FIRST_WHILE_OPEN
-     - ``in_prop_first`` high while a block is open
+     - ``in_prop_valid`` and ``in_prop_first`` high while a block is open
      - proposal part discarded; the open block stays open
    * - BLOCK_LENGTH
-     - ``in_prop_first`` high, no block open, and a block length of 0 or more
-       than 65,536
+     - ``in_prop_valid`` and ``in_prop_first`` high, no block open, and a
+       block length of 0 or more than 65,536
      - proposal part discarded; no block is opened
    * - NO_BLOCK
      - ``in_prop_valid`` high, ``in_prop_first`` low, and no block open
@@ -148,7 +148,9 @@ No error stalls the pipeline or makes an output unknown.
 
 The checks are made in the order of the table, and a step raises at most one of
 the first four. ZERO_OFFSET is checked only in a step whose proposal part is
-used, and can come with none of the others.
+used, so it comes with none of the others; several lanes with offset 0 in one
+step set the bit once and count once. A discarded proposal part still uses up
+its raw step *s* - *D*, which the upstream must treat as outside the stream.
 
 Block cut
 ~~~~~~~~~
@@ -159,7 +161,8 @@ record is formed with literal length max(0, *B* - *C*), where *B* is the base
 of the block's next step (16 times the steps processed), match length 0,
 offset 0, trailing length 0 and the block-end flag set. The literals already
 sent are thereby accounted for, and the decoded block is the first max(*B*,
-*C*) bytes of the original. STATUS.CUT is set and the block is counted. The
+*C*) bytes of the original. The capture clears the sticky bits first, then
+the cut sets STATUS.CUT, and the block is counted. The
 closing record is formed ahead of every step accepted under the new
 configuration.
 
