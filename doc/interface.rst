@@ -256,9 +256,13 @@ Counter *n* is 0 STEPS, 1 BLOCKS, 2 RECORDS, 3 LITERAL_BYTES, 4 MATCH_BYTES,
 
 IDLE is set while the core has no step in flight and its FIFOs, packer and east
 registers are empty. ACTIVE is set while the core runs with a captured
-configuration. The error bits and CUT are sticky in the core and are cleared by
-a core reset and by every capture. Counter registers read the snapshot bank;
-they read as zero while SNAPSHOT_BUSY is set and while the core is in reset.
+configuration. CORE_RESET stays set for 15 ``clk`` cycles after the core reset
+ends, so that even a one-cycle reset is seen. The error bits and CUT are sticky
+in the core and are cleared by a core reset and by every capture. Counter
+registers read the snapshot bank. They read as zero while SNAPSHOT_BUSY is set,
+while the core is in reset, and after a core or APB reset until the next
+snapshot; a snapshot requested while the core is in reset is acknowledged with
+zeros.
 
 An access ends with ``apb_pslverr`` high and changes nothing when it is:
 

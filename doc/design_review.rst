@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers outside it, who worked
+concrete cases through the requirements and the plan. A second reading of the
+plan added four cases (R1 to R4). Each finding below has its failing case, its
+severity, the fix taken and the test or run that covers it. Testbench runs are
+named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Snappy, a 4,096-byte block whose byte 0 is a literal and whose lane 1
+       takes a 4,000-byte match. The single literal waited in the packer for
+       about 250 steps, and with a formatter that waits for a record's
+       literals the credits ran out and the block deadlocked.
+     - serious
+     - Each literal word carries ``lit_bytes``, and the packer sends a partial
+       word once its oldest byte has been held four cycles (specification,
+       Literals).
+     - ``backpressure`` (sparse literals, formatter that takes records only
+       after their literals) and the literal latency check in every run
+   * - 2
+     - SLOTS = 4, a step taking all sixteen lanes needed four stage-7 cycles
+       and left at cycle 14 against a nominal 11, and two in a row gave 17.
+     - serious
+     - Nominal latency of 9 cycles for records and 10 for literals, the bound
+       stated with its condition and the exact added delay (specification,
+       Latency).
+     - ``dense`` and the latency check on every step of every run
+   * - 3
+     - LZ4, a 10-byte block with lane 1 proposing offset 1, length 9: *E* - 12
+       wrapped in 17 bits and a match 9 bytes before the end was taken. With
+       MIN_MATCH 16, *e* - *M* wrapped and a 4-byte match was taken.
+     - serious
+     - Thresholds and ends are 18-bit signed, so an LZ4 block under 13 bytes
+       has no enabled lane (specification, Coverage rule).
+     - ``edges`` (*E* = 1, 4, 5, 8, 12, 13, 16, 17, both formats, MIN_MATCH 4
+       and 16) and ``test_lz4_end_rules`` in the model tests
+   * - 4
+     - SLOTS = 4, a five-take step followed at once by another: stage 7 saw
+       the count only on entry, ``advance`` was still high, and the fifth
+       record was overwritten.
+     - serious
+     - The group count is formed and registered in stage 6, so ``advance`` is
+       low in the heavy step's first stage-7 cycle.
+     - ``dense`` (back-to-back five-take steps, checked record by record)
+   * - 5
+     - ``rst_n`` low for 20 cycles in mid-traffic: steps accepted during the
+       synchronizer delay, a core configuration back at its defaults, and
+       proposals that referred to raw bytes no longer in the window.
+     - serious
+     - A core reset discards every step in flight, the core recaptures the
+       configuration after release and restarts the window with lead-in
+       (specification, Core reset alone).
+     - ``core_reset`` (access on every port in the first cycle after release)
+   * - 6
+     - An APB reset during Snappy, MIN_MATCH 8, delay 64 put defaults into the
+       core at the next write, and a PROP_DELAY change applied at an
+       arbitrary idle gap.
+     - serious
+     - CTRL.ENABLE gates the stream, configuration writes are refused while
+       ENABLE or ACTIVE is set, and the core captures the configuration when
+       ENABLE rises (specification, Enable and configuration capture).
+     - ``apb_reset`` and ``config`` (a write while enabled ends with
+       ``apb_pslverr``)
+   * - 7
+     - The kit update bans AOI and OAI cells with five or more inputs. An
+       AOI222 replaced by AO222 and an inverter costs about 12 ps a level at
+       SS, about 50 ps over a recurrence path with two banned levels, and
+       repairing the deep endpoints could exceed the 3% of instances allowed.
+     - serious
+     - The frozen flow repairs to about 50 ps of setup margin at SS, and a
+       trial ECO on a copy of the first closed database measures the margin.
+     - the trial ECO run in ``runs/`` (not run yet)
+   * - 8
+     - Six FIFO macros at 3 mW each in a strip of about 26 x 115 um read about
+       6% of static drop with point feeds.
+     - moderate
+     - The grid is denser over the strip and analysed at the floorplan with
+       estimated power; the bump pitch is stated in the integration notes.
+     - the floorplan IR estimate in ``runs/`` and the sign-off ``ir`` check
+   * - R1
+     - LZ4, one 65,536-byte block with no usable proposals. Its only record
+       forms at the last step, while its 4,096 literal words leave first. A
+       formatter that takes a record before its literals holds ``lit_ready``
+       low, the literal FIFO fills, ``in_ready`` falls and the last step can
+       never enter.
+     - serious
+     - The interface requires ``lit_ready`` never to wait for a record and
+       the formatter to hold a whole block of literals (interface, East
+       ports).
+     - ``edges`` (the 65,536-byte block) and ``backpressure``
+   * - R2
+     - A 1,024-byte block is open with 160 literal bytes sent and no record
+       when software changes PROP_DELAY. Dropping the block shifts every
+       later block's literals; keeping it open makes the next block's first
+       step an error.
+     - serious
+     - A capture that changes the configuration with a block open cuts it
+       with a closing record for the literals already sent (specification,
+       Block cut).
+     - ``config`` and ``test_cut_*`` in the model tests
+   * - R3
+     - Snappy, SLOTS = 4, MIN_MATCH 4, consecutive 16-byte blocks each with
+       four 4-byte matches: four records plus a closing record made *g* = 2,
+       halving the rate and exceeding 14 cycles for steps inside the stated
+       bound.
+     - serious
+     - Each record carries a 4-bit trailing length, and the last match's
+       record ends the block; a separate closing record is formed only when
+       the last step takes no match (specification, Records).
+     - ``dense`` (the 16-byte Snappy blocks with the latency and rate checks)
+   * - R4
+     - ``apb_presetn`` rises just before APB edge 1 and a write to
+       PROP_DELAY starts: the synchronized reset is still active at edge 2,
+       so a slave with ``apb_pready`` high acknowledges a write that has no
+       effect.
+     - serious
+     - Every access has one wait state with a registered response,
+       ``apb_pready`` is low while the APB logic is in reset, and an access
+       pending at release completes normally (interface, South ports).
+     - ``apb_reset`` (a write in the first cycle after ``apb_presetn``
+       rises, read back)

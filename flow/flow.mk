@@ -1,0 +1,97 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+
+ifndef pnr_run
+include $(ROOT_DIR)/tools/pnr.mk
+endif
+
+DESIGN_NAME ?= $(or $(TOP),elaenia_seq)
+BUILD_DIR ?= $(ROOT_DIR)/build
+NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD_DIR)/synth/$(DESIGN_NAME).v)
+FUNC_SDC ?= $(ROOT_DIR)/constraints/func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= $(or $(PNR_THREADS),4)
+PNR_DIR ?= $(BUILD_DIR)/pnr
+RESULTS_DIR ?= $(PNR_DIR)/results
+REPORTS_DIR ?= $(PNR_DIR)/reports
+LOG_DIR ?= $(PNR_DIR)/logs
+STAMP_DIR ?= $(PNR_DIR)/stamps
+OPENROAD ?= openroad
+
+export DESIGN_NAME NETLIST FUNC_SDC PLATFORM_DIR NUM_CORES RESULTS_DIR REPORTS_DIR
+
+.PHONY: floorplan place check_layout check_layout_bad FORCE
+.DELETE_ON_ERROR:
+
+floorplan: $(RESULTS_DIR)/3_pdn.odb $(STAMP_DIR)/ir.done
+place: $(RESULTS_DIR)/4_place.odb $(REPORTS_DIR)/4_place.png
+
+# content stamps
+# A stamp is rewritten only when the content of a stage's inputs changes, so
+# a stage reruns from the first input that really changed, whatever the dates.
+settings = tclsh $(FLOW_DIR)/stamp.tcl $(foreach word,$(1),'$(word)')
+define stamp
+	@mkdir -p $(@D)
+	@{ $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# stage run
+# $(call stage,SCRIPT,NAME) runs one flow script and keeps its log and time.
+define stage
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	@start=$$(date +%s); \
+	$(call pnr_run,$(FLOW_DIR)/$(1),$(LOG_DIR)/$(2).log) || exit 1; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.log
+endef
+
+$(STAMP_DIR)/1_floorplan: $(NETLIST) FORCE
+	$(call stamp,md5sum $< $(FLOW_DIR)/floorplan.tcl; $(call settings,floorplan scan(twin_map)))
+
+$(STAMP_DIR)/2_scan: $(RESULTS_DIR)/1_floorplan.odb FORCE
+	$(call stamp,md5sum $< $(FLOW_DIR)/scan_swap.tcl; $(call settings,scan(twin_map) scan(enable_port)))
+
+$(STAMP_DIR)/3_pdn: $(RESULTS_DIR)/2_scan.odb FORCE
+	$(call stamp,md5sum $< $(FLOW_DIR)/pdn.tcl; $(call settings,pdn floorplan(halo)))
+
+$(STAMP_DIR)/ir: $(RESULTS_DIR)/3_pdn.odb FORCE
+	$(call stamp,md5sum $< $(FLOW_DIR)/ir.tcl; $(call settings,ir pdn))
+
+$(STAMP_DIR)/4_place: $(RESULTS_DIR)/3_pdn.odb FORCE
+	$(call stamp,md5sum $< $(FUNC_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl; $(call settings,place scan))
+
+$(STAMP_DIR)/picture: $(RESULTS_DIR)/4_place.def FORCE
+	$(call stamp,md5sum $< $(FLOW_DIR)/picture.tcl)
+
+# stages
+$(RESULTS_DIR)/1_floorplan.odb $(RESULTS_DIR)/1_floorplan.def &: $(STAMP_DIR)/1_floorplan
+	$(call stage,floorplan.tcl,1_floorplan)
+
+$(RESULTS_DIR)/2_scan.odb $(RESULTS_DIR)/2_scan.def &: $(STAMP_DIR)/2_scan
+	$(call stage,scan_swap.tcl,2_scan)
+
+$(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def &: $(STAMP_DIR)/3_pdn
+	$(call stage,pdn.tcl,3_pdn)
+
+# The estimate keeps its report when the drop is over the limit; only the
+# done mark is withheld.
+$(STAMP_DIR)/ir.done: $(STAMP_DIR)/ir
+	$(call stage,ir.tcl,3_ir)
+	@touch $@
+
+$(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMP_DIR)/4_place
+	$(call stage,place.tcl,4_place)
+
+$(REPORTS_DIR)/4_place.png: $(STAMP_DIR)/picture
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(RESULTS_DIR)/4_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/4_picture.log 2>&1
+	@test -s $@
+
+# layout checks
+check_layout: $(RESULTS_DIR)/3_pdn.def $(RESULTS_DIR)/4_place.def
+	python3 $(ROOT_DIR)/scripts/check_layout.py --settings $(FLOW_DIR)/settings.tcl \
+	  --floorplan $(RESULTS_DIR)/3_pdn.def --placed $(RESULTS_DIR)/4_place.def
+
+check_layout_bad:
+	sh $(ROOT_DIR)/tests/layout_bad/run.sh

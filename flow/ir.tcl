@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(NUM_CORES)
+
+foreach lib $liberty_ss {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_pdn.odb
+source $rc_script
+# The kit gives M8 and M9 no resistance, which stops the analysis.
+set_layer_rc -layer M8 -resistance $pdn(m8_resistance)
+set_layer_rc -layer M9 -resistance $pdn(m9_resistance)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# logic spread
+# Nothing is placed yet, so the cells are spread evenly over the rows, with
+# 2% to spare for row ends, and share the logic estimate by area.
+set cells {}
+set cell_width 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lappend cells $inst
+  incr cell_width [$master getWidth]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set row_width 0
+foreach row [$block getRows] {
+  incr row_width [[$row getBBox] dx]
+}
+set fill [expr {1.02 * $cell_width / $row_width}]
+
+set next 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x [$box xMin]
+  while {$next < [llength $cells]} {
+    set inst [lindex $cells $next]
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > [$box xMax]} {
+      break
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + round($width / $fill)}]
+    incr next
+  }
+}
+if {$next < [llength $cells]} {
+  error "ir estimate: [expr {[llength $cells] - $next}] cells found no row"
+}
+
+foreach inst $cells {
+  set master [$inst getMaster]
+  set share [expr {double([$master getWidth]) * [$master getHeight] / $cell_area}]
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$ir(logic_power) * $share}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $ir(macro_power)
+  }
+}
+
+# bumps
+# Each rail has a bump every bump pitch in x and y, the two rails offset by
+# half a pitch, centred on the die. A bump feeds its nearest M9 strap at one point.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set pitch $ir(bump_pitch)
+
+set report [open $::env(REPORTS_DIR)/ir_floorplan.rpt w]
+puts $report [format "logic_power_mw %.1f" [expr {1000 * $ir(logic_power)}]]
+puts $report [format "macro_power_mw %.1f" [expr {1000 * $ir(macro_power)}]]
+puts $report [format "bump_pitch_um %.1f" $pitch]
+set failed 0
+foreach net [list $pdn(power_net) $pdn(ground_net)] shift {0.0 0.5} volts [list $ir(supply) 0.0] {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+
+  set sources $::env(REPORTS_DIR)/bumps_$net.csv
+  set file [open $sources w]
+  set bumps 0
+  set first_x [expr {$centre_x + $shift * $pitch - ceil(($centre_x + $shift * $pitch) / $pitch) * $pitch}]
+  set first_y [expr {$centre_y + $shift * $pitch - ceil(($centre_y + $shift * $pitch) / $pitch) * $pitch}]
+  for {set x $first_x} {$x <= $die_width} {set x [expr {$x + $pitch}]} {
+    for {set y $first_y} {$y <= $die_height} {set y [expr {$y + $pitch}]} {
+      if {$x < 0 || $y < 0} {
+        continue
+      }
+      set best {}
+      foreach strap $straps {
+        lassign $strap strap_x strap_lly strap_ury
+        if {$y < $strap_lly || $y > $strap_ury} {
+          continue
+        }
+        if {$best eq {} || abs($strap_x - $x) < abs($best - $x)} {
+          set best $strap_x
+        }
+      }
+      if {$best ne {}} {
+        puts $file [format "%.3f,%.3f,%.3f,%.3f" $best $y $ir(bump_size) $volts]
+        incr bumps
+      }
+    }
+  }
+  close $file
+
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  analyze_power_grid -net $net -vsrc $sources -voltage_file $::env(REPORTS_DIR)/ir_$net.csv
+
+  set worst 0.0
+  set file [open $::env(REPORTS_DIR)/ir_$net.csv r]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set voltage [lindex [split $line ,] end]
+    set drop [expr {abs($voltage - $volts)}]
+    if {$drop > $worst} {
+      set worst $drop
+    }
+  }
+  close $file
+  set percent [expr {100 * $worst / $ir(supply)}]
+  set verdict [expr {$percent <= $ir(limit_pct) ? "met" : "missed"}]
+  if {$percent > $ir(limit_pct)} {
+    set failed 1
+  }
+  puts $report [format "ir_drop %s bumps %d worst_mv %.2f worst_pct %.2f limit_pct %.1f %s" \
+    $net $bumps [expr {1000 * $worst}] $percent $ir(limit_pct) $verdict]
+}
+close $report
+
+if {$failed} {
+  error "ir estimate: static drop over $ir(limit_pct)% of the supply"
+}

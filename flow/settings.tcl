@@ -1,0 +1,95 @@
+# kit
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform/lef/fakeram_256x64.lef \
+  $platform/lef/fakeregfile_128x64.lef]
+set liberty_ss [concat \
+  [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_*.lib*]] \
+  $platform/lib/NLDM/fakeram_256x64.lib \
+  $platform/lib/NLDM/fakeregfile_128x64.lib]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tracks_script $platform/openRoad/make_tracks.tcl
+set rc_script $platform/setRC.tcl
+
+# floorplan
+set floorplan(utilization) 0.53
+set floorplan(aspect) 1.5
+# The margin is a whole number of rows, sites and M4 tracks, so that macros
+# snapped in die coordinates sit on the site grid and on track.
+set floorplan(core_margin) 2.16
+set floorplan(macro_grid) {0.054 0.048}
+set floorplan(halo) 2.0
+set floorplan(pin_channel) 5.0
+set floorplan(min_row_width) 14.0
+set floorplan(tap_distance) 25
+set floorplan(window_x) 60.0
+# The window channel holds logic, so it keeps a 14 um row between the two
+# halos, with half a micron for the site grid.
+set floorplan(window_channel) 18.5
+set floorplan(window_left) {u_literal/u_bank0/u_macro u_literal/u_bank1/u_macro}
+set floorplan(window_right) {u_literal/u_bank2/u_macro u_literal/u_bank3/u_macro}
+set floorplan(fifo_rows) {
+  {u_outfifo/u_lit_lo/u_macro u_outfifo/u_lit_hi/u_macro}
+  {u_outfifo/u_rec0/u_macro u_outfifo/u_rec1/u_macro}
+  {u_outfifo/u_rec2/u_macro u_outfifo/u_rec3/u_macro}
+}
+set floorplan(pin_layer_h) M4
+set floorplan(pin_layer_v) M5
+set floorplan(lanes) 16
+
+# power grid
+set pdn(power_net) VDD
+set pdn(ground_net) VSS
+set pdn(pin_layers) {M8 M9}
+set pdn(rail_width) 0.018
+set pdn(m5) {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set pdn(m6) {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set pdn(m7) {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0}
+# M8 and M9 are thin in this kit, so the mesh is dense; M9 gets a second
+# pair between each two over the FIFO strip.
+set pdn(m8) {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
+set pdn(m9) {-width 1.6 -spacing 1.1 -pitch 10.8 -offset 1.0}
+set pdn(window_m5) {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6}
+set pdn(fifo_m5) {-width 0.12 -spacing 0.264 -pitch 1.536 -offset 0.12}
+set pdn(fifo_m6) {-width 0.16 -spacing 0.224 -pitch 3.072 -offset 0.352}
+set pdn(fifo_m7) {-width 0.544 -spacing 0.48 -pitch 2.784 -offset 0.3}
+# The stock via arrays on V6 and V8 break the deck's cut spacing.
+set pdn(cut_pitch_m6_m7) {0.34 0.08}
+set pdn(cut_pitch_m8_m9) 0.114
+set pdn(m8_resistance) 8.4e-3
+set pdn(m9_resistance) 8.9e-3
+
+# ir estimate
+set ir(supply) 0.63
+set ir(limit_pct) 3.0
+set ir(bump_pitch) 50.0
+set ir(bump_size) 1.6
+set ir(macro_power) 3.0e-3
+# Timing analysis gives about 20 mW of logic at SS with a toggle rate of 0.1,
+# before wires and the clock tree; the estimate takes twice that.
+set ir(logic_power) 40.0e-3
+
+# placement
+set place(density) 0.62
+set place(signal_layers) M2-M7
+set place(clock_layers) M4-M7
+set place(timing_driven) 1
+set place(seed) 1
+
+# scan
+set scan(max_length) 450
+set scan(twin_map) {DFFHQNx SDFHx DFFLQNx SDFLx}
+set scan(clocks) {clk apb_pclk}
+set scan(async_inputs) {rst_n apb_presetn}
+set scan(sync_module) seq_sync
+set scan(sync_pattern) {*sync*}
+set scan(enable_port) scan_en
+set scan(enable_fanout) 24
+set scan(enable_buffer) BUFx4_ASAP7_75t_R
+set scan(out_buffer) BUFx2_ASAP7_75t_R

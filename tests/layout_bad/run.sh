@@ -1,0 +1,46 @@
+#!/bin/sh
+# The layout check must fail on each fault of bad.def, on a missing file and
+# on a line that it cannot parse.
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+expect_failure() {
+  name=$1
+  shift
+  if python3 "$root/scripts/check_layout.py" --settings "$root/flow/settings.tcl" "$@" > "$work/$name.log" 2>&1; then
+    echo "FAIL  $name: the check passed"
+    failed=$((failed + 1))
+    return 1
+  fi
+  echo "ok    $name: the check failed"
+  passed=$((passed + 1))
+}
+
+expect_line() {
+  if grep -qF -- "$2" "$work/$1.log"; then
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $1: no line '$2'"
+    failed=$((failed + 1))
+  fi
+}
+
+expect_failure faults --floorplan "$here/bad.def" --placed "$here/bad.def"
+while IFS= read -r line; do
+  expect_line faults "$line"
+done < "$here/expected.txt"
+
+expect_failure missing --floorplan "$here/bad.def" --placed "$work/none.def"
+expect_line missing "FAIL  input: ParseError: missing DEF"
+
+sed 's/^TRACKS/TRAKS/' "$here/bad.def" > "$work/unparsed.def"
+expect_failure unparsed --floorplan "$here/bad.def" --placed "$work/unparsed.def"
+expect_line unparsed "unparsed statement TRAKS"
+
+echo "layout_bad: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
