@@ -447,3 +447,116 @@ through the snapshot bank.
        out of reset
    * - PROTOCOL_ERRORS
      - steps that raised at least one protocol error
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (SDFHx1, which has only QN, so chains
+invert). Synthesis maps every register to DFFHQNx1, and the flow swaps each
+for SDFHx1 after the floorplan and stitches the chains by location after the
+first global placement. A chain holds at most 450 flip-flops (the limit is
+500), never mixes the two clock domains, and never ends on a synchronizer's
+first stage. With 12,337 flip-flops on ``clk`` and 77 on ``apb_pclk`` this
+gives 29 chains (K = 29): 28 on ``clk`` and one on ``apb_pclk``, which takes
+the highest port number. ``scan_en`` has a buffer tree and is the test enable
+of every clock gate. In scan shift both clocks run at 5 ns.
+
+Physical plan
+-------------
+
+The block is flat: there is one level and no hierarchy in the layout, so the
+flat timing of the whole block is its sign-off timing.
+
+Outline
+~~~~~~~
+
+The core area is the standard-cell area, with every flip-flop counted at its
+scan size, plus the macro outlines, divided by the 53% starting utilization,
+with a width of 1.5 times the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells after synthesis (scan size)
+     - 7,449.7 um2
+   * - macros, LEF outlines (4 x 16.72 x 42.0, 6 x 8.36 x 33.6)
+     - 4,494.3 um2
+   * - core (width x height)
+     - 183.870 x 122.580 um
+   * - die, with a 2.16 um margin
+     - 188.190 x 126.900 um
+   * - starting utilization
+     - 52.99%
+
+The FIFO stacks need a core at least 112.8 um high (three macros of 33.6 um
+with their halos and channels), which the outline leaves with about 10 um to
+spare.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The west third of the core holds the input flip-flops and the lane logic. The
+``in_*`` pins are ordered by lane along the west edge, so that lane *i*'s
+offset, length and raw byte share a band with its logic, on M4 and M5. The
+scan stages follow east of them with the recurrence at their east end.
+
+The window banks stand in two columns between x = 62 and 114 um in the
+northern part of the core: banks 0 and 1 on the left, mirrored (MY) so that
+their pin edge faces east, banks 2 and 3 on the right in their own
+orientation. The central channel between the columns is 18.5 um: a 14 um row
+between the two 2 um halos, which holds the window control, the write
+buffer and the read holding registers. Window data crosses the banks on M5 to
+M7, since the macros block only M1 to M4. Trim and record formation run along
+the south band below the window; the byte gather and the packer sit east of
+it.
+
+The six FIFO macros stand in two columns at the east edge, the literal FIFO
+(``u_lit_lo``, ``u_lit_hi``) north and the record FIFO (``u_rec0`` to
+``u_rec3``) south, in their own orientation with the pin edge facing west.
+The channel between the two columns is 5 um and kept free of cells for pin
+access. The ``rec_*`` and ``lit_*`` pins are on the east edge, and ``apb_*``,
+``clk``, ``rst_n`` and ``scan_*`` on the south edge with ``clk`` near its
+middle. Every macro keeps a 2 um halo, and no row narrower than 14 um is left
+beside a macro, because such rows get no taps.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7 and the supplies on M8 and M9, which carry the
+block's supply pins. The grid has M1 and M2 rails in every row, M5 straps at
+5.4 um (2.7 um over the window, 1.536 um over the FIFO strip so that every
+macro rail pair is crossed), M6 and M7 straps, and an M8 and M9 mesh at 5.4 um
+and 10.8 um with a second M9 pair between each two over the FIFO strip. The
+FIFO strip draws 18 mW from six macros in about 26 x 115 um, about four times
+the block's average density, which is why the grid is denser there.
+
+The static drop is held to 3% of the supply on each rail. The feed model is
+the chip's bump sites on M9: one point feed for each bump, each rail's bumps
+50 um apart and the two rails offset by 25 um. The integration notes state the
+same pitch. At the floorplan, with 3 mW for each macro and 40 mW for the
+logic, the estimate reads 2.22% on VDD and 1.91% on VSS.
+
+Scan, clock tree and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro clock pins are taken off the clock tree during its build and hung on
+the register tree afterwards, so that the macros are clocked at the register
+arrival. Port registers sit near the mean clock arrival, which the port
+budgets count from. The frozen flow repairs toward about 50 ps of setup
+margin at SS, which the later kit update (slower replacements for the banned
+AOI and OAI cells, 6 to 10% more wire capacitance) can spend without
+changing more than 3% of the instances.
+
+Integration notes
+~~~~~~~~~~~~~~~~~
+
+* The west neighbour abuts the west edge and launches the step stream 400 ps
+  before the edge; the formatter on the east takes records and literals with
+  500 ps of output delay.
+* The formatter must take literal words independently of records and must
+  hold up to 65,536 bytes of literals ahead of their record.
+* The chip's bumps for VDD and VSS are assumed on M9 at a 50 um pitch for
+  each rail.
+* Both clocks must run while their resets are asserted.
