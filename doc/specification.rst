@@ -377,8 +377,9 @@ Resets
 ``rst_n`` (core) and ``apb_presetn`` (APB) are active low. Each passes a
 two-flip-flop synchronizer in its own domain and then acts synchronously,
 because the ASAP7 scan flip-flop has no reset pin. Assertion and release both
-take effect on the second edge of the domain's clock, so each clock must run
-during its reset.
+reach the synchronizer output at the second edge of the domain's clock and
+take effect on the registers at the third, so each clock must run during its
+reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -387,8 +388,8 @@ From the edge at which the core reset takes effect until the core is active
 again, ``in_ready``, ``rec_valid`` and ``lit_valid`` are low. Every step in
 flight, including those accepted while ``rst_n`` passed its synchronizer, is
 discarded, as are the FIFOs, the packer, the window, the open block and the
-counters. Records or literal words offered in the two cycles before the reset
-takes effect may or may not be taken; the formatter is reset with the
+counters. Records or literal words offered in the three cycles before the
+reset takes effect may or may not be taken; the formatter is reset with the
 sequencer and discards the partial block. The APB side keeps running:
 accesses complete, the configuration registers keep their values, STATUS
 shows CORE_RESET, and counters read as zero. After release, if ENABLE is set,
