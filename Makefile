@@ -55,6 +55,65 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(EQUIV_NETLIST)
 	$(check_equivalence)
 
+# sign-off
+# A run passes on exit 0 with a PASS or PARTIAL verdict. Its log lies beside the
+# output folder, because each run empties that folder first.
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/elaenia_seq.toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_DIR ?= build/signoff
+CI_CHECKS = lock,design,bench,mutants
+PLACED_DEF = $(RESULTS_DIR)/4_place.def
+
+define signoff_run
+	@mkdir -p $(dir $(2))
+	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(1) --out $(2) 2>&1 | tee $(2).log || status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF ' $(2).log | tail -1); \
+	if [ $$status -ne 0 ] || ! [[ $$verdict =~ ^SIGNOFF\ (PASS|PARTIAL)\  ]]; then \
+	  echo "sign-off failed (exit $$status): $${verdict:-no verdict}" >&2; exit 1; \
+	fi
+endef
+
+early: $(PLACED_DEF)
+	$(call signoff_run,--early $(PLACED_DEF),$(SIGNOFF_DIR)/early)
+
+ci-signoff:
+	$(call signoff_run,--only $(CI_CHECKS),$(SIGNOFF_DIR)/ci)
+
+# continuous integration
+# Each step is timed into CI_TIMES, and the first failure ends the run with the summary.
+CI_DIR ?= build/ci
+CI_TIMES = $(CI_DIR)/times.txt
+
+define ci_step
+	@echo "ci: $(1)"
+	@start=$$(date +%s); status=0; $(2) || status=$$?; \
+	printf '%-14s %6d s  %s\n' '$(1)' $$(( $$(date +%s) - start )) $$([ $$status -eq 0 ] && echo pass || echo FAIL) >> $(CI_TIMES); \
+	if [ $$status -ne 0 ]; then echo "ci: $(1) failed"; cat $(CI_TIMES); exit 1; fi
+endef
+
+define ci_flow_steps
+	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
+	$(call ci_step,place,$(MAKE) --no-print-directory place)
+	$(call ci_step,layout,$(MAKE) --no-print-directory check_layout check_layout_bad check_flow_bad)
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	$(call ci_step,early,$(MAKE) --no-print-directory early)
+	@echo "ci: every step passed"
+	@cat $(CI_TIMES)
+	@awk '{ total += $$2 } END { printf "%-14s %6d s\n", "total", total }' $(CI_TIMES)
+endef
+
+ci:
+	@mkdir -p $(CI_DIR) && rm -f $(CI_TIMES)
+	$(call ci_step,model,python3 -m pytest -q -p no:cacheprovider model/)
+	$(call ci_step,signoff,$(MAKE) --no-print-directory ci-signoff)
+	$(ci_flow_steps)
+
+# The flow part alone, while the testbench is not finished.
+ci-flow:
+	@mkdir -p $(CI_DIR) && rm -f $(CI_TIMES)
+	$(ci_flow_steps)
+
 FORCE:
 
-.PHONY: all synth equivalence FORCE
+.PHONY: all synth equivalence early ci-signoff ci ci-flow FORCE

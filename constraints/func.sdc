@@ -50,15 +50,23 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan ports
-set_input_delay {*}$core -max 400 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-
-# The scan ports carry chain data only while scan_en is high, and the shift mode times
-# them, so their paths are cut in functional operation.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The stitch puts the apb_pclk chain on the last scan port, so that pair is timed on
+# apb_pclk and the other 28 on clk. With scan_en low the chains carry nothing, but
+# their first and last stages are still bounded.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 28} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb -max 400 [get_ports {scan_in[28]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[28]}]
+set_output_delay {*}$apb -max 500 [get_ports {scan_out[28]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[28]}]
 
 # The two clocks are asynchronous. Every crossing goes through a two-flop synchronizer or
 # a word held stable under a synchronized handshake, so only its wire and logic delay is
@@ -69,6 +77,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
 # The resets are asynchronous inputs and enter through synchronizers in their own domain,
-# so they are bounded like the crossings and have no hold check.
+# so they are bounded like the crossings and have no hold check. Each gets a zero input
+# delay on its own clock, because the bound counts from that delay and the timer leaves a
+# port without one untimed.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $::env(NUM_CORES)
 
 read_lef $tech_lef
@@ -155,6 +156,8 @@ foreach inst [$block getInsts] {
 
 # The channel between the two FIFO columns only gives the east column its pin access.
 create_blockage -region [list [expr {$west_x + $fifo_width}] $strip_lly $east_x $strip_ury]
+
+check_macros
 
 # pins
 set die [$block getDieArea]

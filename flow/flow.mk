@@ -9,6 +9,7 @@ DESIGN_NAME ?= $(or $(TOP),elaenia_seq)
 BUILD_DIR ?= $(ROOT_DIR)/build
 NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD_DIR)/synth/$(DESIGN_NAME).v)
 FUNC_SDC ?= $(ROOT_DIR)/constraints/func.sdc
+SHIFT_SDC ?= $(ROOT_DIR)/constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= $(or $(PNR_THREADS),4)
 PNR_DIR ?= $(BUILD_DIR)/pnr
@@ -18,13 +19,16 @@ LOG_DIR ?= $(PNR_DIR)/logs
 STAMP_DIR ?= $(PNR_DIR)/stamps
 OPENROAD ?= openroad
 
-export DESIGN_NAME NETLIST FUNC_SDC PLATFORM_DIR NUM_CORES RESULTS_DIR REPORTS_DIR
+export DESIGN_NAME NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR NUM_CORES RESULTS_DIR REPORTS_DIR
 
-.PHONY: floorplan place check_layout check_layout_bad FORCE
+.PHONY: floorplan place check_layout check_layout_bad check_flow_bad FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(RESULTS_DIR)/3_pdn.odb $(STAMP_DIR)/ir.done
 place: $(RESULTS_DIR)/4_place.odb $(REPORTS_DIR)/4_place.png
+
+# The equivalence check proves the placed netlist, with the scan chains stitched.
+EQUIV_NETLIST ?= $(RESULTS_DIR)/4_place.v
 
 # content stamps
 # A stamp is rewritten only when the content of a stage's inputs changes, so
@@ -46,19 +50,19 @@ define stage
 endef
 
 $(STAMP_DIR)/1_floorplan: $(NETLIST) FORCE
-	$(call stamp,md5sum $< $(FLOW_DIR)/floorplan.tcl; $(call settings,floorplan scan(twin_map)))
+	$(call stamp,md5sum $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/checks.tcl; $(call settings,floorplan scan(twin_map)))
 
 $(STAMP_DIR)/2_scan: $(RESULTS_DIR)/1_floorplan.odb FORCE
 	$(call stamp,md5sum $< $(FLOW_DIR)/scan_swap.tcl; $(call settings,scan(twin_map) scan(enable_port)))
 
 $(STAMP_DIR)/3_pdn: $(RESULTS_DIR)/2_scan.odb FORCE
-	$(call stamp,md5sum $< $(FLOW_DIR)/pdn.tcl; $(call settings,pdn floorplan(halo)))
+	$(call stamp,md5sum $< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/checks.tcl; $(call settings,pdn floorplan(halo)))
 
 $(STAMP_DIR)/ir: $(RESULTS_DIR)/3_pdn.odb FORCE
 	$(call stamp,md5sum $< $(FLOW_DIR)/ir.tcl; $(call settings,ir pdn))
 
 $(STAMP_DIR)/4_place: $(RESULTS_DIR)/3_pdn.odb FORCE
-	$(call stamp,md5sum $< $(FUNC_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl; $(call settings,place scan))
+	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/checks.tcl; $(call settings,place scan))
 
 $(STAMP_DIR)/picture: $(RESULTS_DIR)/4_place.def FORCE
 	$(call stamp,md5sum $< $(FLOW_DIR)/picture.tcl)
@@ -79,7 +83,7 @@ $(STAMP_DIR)/ir.done: $(STAMP_DIR)/ir
 	$(call stage,ir.tcl,3_ir)
 	@touch $@
 
-$(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMP_DIR)/4_place
+$(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def $(RESULTS_DIR)/4_place.v &: $(STAMP_DIR)/4_place
 	$(call stage,place.tcl,4_place)
 
 $(REPORTS_DIR)/4_place.png: $(STAMP_DIR)/picture
@@ -95,3 +99,9 @@ check_layout: $(RESULTS_DIR)/3_pdn.def $(RESULTS_DIR)/4_place.def
 
 check_layout_bad:
 	sh $(ROOT_DIR)/tests/layout_bad/run.sh
+
+# Each case loads the placed design, plants one fault in memory and expects the
+# flow's checks to stop on it.
+check_flow_bad: $(RESULTS_DIR)/4_place.odb
+	FLOW_BAD_RUN='$(call pnr_run,"$$1","$$2")' FLOW_BAD_DB=$(RESULTS_DIR)/4_place.odb \
+	  sh $(ROOT_DIR)/tests/flow_bad/run.sh

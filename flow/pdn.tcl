@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $::env(NUM_CORES)
 
 read_db $::env(RESULTS_DIR)/2_scan.odb
@@ -77,8 +78,7 @@ add_pdn_connect -grid fifos -layers {M7 M8}
 
 pdngen
 
-check_power_grid -net $pdn(power_net) -floorplanning
-check_power_grid -net $pdn(ground_net) -floorplanning
+check_supplies -floorplanning
 
 write_db $::env(RESULTS_DIR)/3_pdn.odb
 write_def $::env(RESULTS_DIR)/3_pdn.def

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $::env(NUM_CORES)
 
 foreach lib $liberty_ss {
@@ -6,7 +7,7 @@ foreach lib $liberty_ss {
 }
 read_db $::env(RESULTS_DIR)/3_pdn.odb
 unset -nocomplain ::clock_tree_built
-read_sdc $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SDC)
 source $rc_script
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
@@ -36,8 +37,18 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# The scan and repair buffers are made after the power grid, so they get their
+# supply pins here.
+global_connect
+
+# checks
+check_macros
+check_supplies
+check_constrained func
+
 write_db $::env(RESULTS_DIR)/4_place.odb
 write_def $::env(RESULTS_DIR)/4_place.def
+write_verilog $::env(RESULTS_DIR)/4_place.v
 
 # timing at SS
 estimate_parasitics -placement
@@ -52,3 +63,9 @@ tee -file $report -append {check_setup}
 
 # congestion estimate
 tee -file $::env(REPORTS_DIR)/place_congestion.rpt {global_route -allow_congestion -verbose}
+
+# shift mode
+# The first new mode takes the place of the functional one and starts empty.
+set_mode shift
+read_constraints $::env(SHIFT_SDC)
+check_constrained shift

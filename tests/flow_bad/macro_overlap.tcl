@@ -1,0 +1,3 @@
+lassign [macros] first second
+set box [$second getBBox]
+move_macro $first [$box xMin] [$box yMin]

@@ -1,0 +1,1 @@
+[lindex [macros] 0] setPlacementStatus PLACED
