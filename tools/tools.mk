@@ -21,6 +21,7 @@ define synthesize
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' \
 	SYNTH_SDC='$(FUNC_SDC)' FLOW_HOME='$(FLOW_HOME)' GATESYN_CACHE='$(abspath $(SYNTH_DIR)/cache)' \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log >&2; exit 1; }
+	@! grep -E '\[SDC-[0-9]+\]' $(SYNTH_DIR)/synth.log >&2 || { echo "synthesis: a constraint failed or matched nothing" >&2; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/reports/summary.txt
 endef
