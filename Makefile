@@ -30,6 +30,7 @@ EQUIV_DIR = $(SYNTH_DIR)/equivalence
 all: synth
 
 -include flow/flow.mk
+-include flow/verify.mk
 
 # flow/flow.mk may name a later netlist for the equivalence check.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
