@@ -1,0 +1,71 @@
+# Elaenia-SEQ
+
+Elaenia-SEQ (`elaenia_seq`) is the match and literal sequencer of a 400G
+SmartNIC's LZ4/Snappy compression engine. Each 1.0 GHz cycle it takes one
+step of sixteen raw bytes and sixteen match proposals from the match finder,
+resolves the proposals against the coverage carried from earlier steps, and
+sends match records and a packed literal stream to the output formatter. It is
+one flat hardened block on ASAP7 with ten SRAM macros, closed at the SS corner
+(0.63 V, 100 C).
+
+![Placed layout](doc/layout.png)
+
+The picture is the placed layout that `make place` draws (`build/pnr/reports/4_place.png`), scaled to 400 pixels wide: window banks in two columns in the middle, FIFO macros at the east edge, step pins on the west edge.
+
+The specification is `doc/specification.rst`, the ports and registers are in
+`doc/interface.rst`, and the design review is `doc/design_review.rst`.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| throughput (workload) | 15.5 bytes per cycle or more | 15.96 | testbench `workload`, 099e7a2 |
+| latency | 14 cycles (with the specification's condition) | held on every step of ten runs | testbench, 099e7a2 |
+| size | about 50,000 cells | 49,572 cells, 12,414 flops (SLOTS = 4) | r01, 9d6d498 |
+| SLVT share | at most 35% of cells | 10.4% | r01, 9d6d498 |
+| starting utilization | 53% | 52.99% (core 183.870 x 122.580 um) | r02, 7229c4f |
+| placed setup at SS | WNS -50 ps or better | -2.9 ps (TNS -2.9 ps), ideal clocks | r03, 7229c4f |
+| scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops | r03, 7229c4f |
+| static IR drop | 3% per rail | 2.22% VDD, 1.91% VSS (floorplan estimate) | r02, 7229c4f |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | sign-off coverage, 099e7a2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, 099e7a2 |
+| setup and hold at SS and FF, routed | met in both modes | not signed off yet | |
+| DRC, LVS | no error beyond a stock block's | not run yet | |
+
+## Building
+
+| command | what it does |
+|---|---|
+| `make ci` | the continuous-integration checks (see below); `.ci/run` calls it |
+| `make synth` | synthesis to `build/synth/elaenia_seq.v` |
+| `make place` | floorplan, power grid, IR estimate, scan swap, placement and scan stitching |
+| `make equivalence` | equivalence of the last netlist of the flow with the RTL |
+| `make early` | the sign-off command's early checks on the placed DEF |
+| `make check_layout` | the placed design held to the floorplan and scan targets |
+
+`make ci` runs the model tests, `signoff run signoff/elaenia_seq.toml --only
+lock,design,bench,mutants`, the flow through global placement (which fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), the layout check and its bad-input test, the
+equivalence check of the placed netlist and the early sign-off checks.
+
+Stages are redone when the content of their inputs changes. `build/` holds
+every result and is rebuilt from the committed files.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (only its verdict
+SIGNOFF PASS signs the block off), and the synthesis, place-and-route,
+simulation and equivalence tools described in `tools/README.rst`, with the
+ASAP7 kit and the OpenROAD flow scripts' platform files in `$FLOW_HOME`.
+Python 3 with pytest runs the model tests.
+
+## Status
+
+The RTL, the testbench, the constraints and the flow through global
+placement are in place, and placed timing at SS is within 3 ps of the period
+with scan flip-flops and clock gates. The block is **not signed off**: the
+clock tree, routing, GDS and the full `signoff` run in both modes are the
+open work, as are the trial ECO and the kit update. Four mutants survive the
+testbench (a capture while steps are in flight, a step taken while a cut is
+pending, and two carry terms of the 48-bit block counter).
