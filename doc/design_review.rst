@@ -43,7 +43,7 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - Thresholds and ends are 18-bit signed, so an LZ4 block under 13 bytes
        has no enabled lane (specification, Coverage rule).
      - ``edges`` (*E* = 1, 4, 5, 8, 12, 13, 16, 17, both formats, MIN_MATCH 4
-       and 16) and ``test_lz4_end_rules`` in the model tests
+       and 16) and ``test_end_rules`` in the model tests
    * - 4
      - SLOTS = 4, a five-take step followed at once by another: stage 7 saw
        the count only on entry, ``advance`` was still high, and the fifth
@@ -107,7 +107,7 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - A capture that changes the configuration with a block open cuts it
        with a closing record for the literals already sent (specification,
        Block cut).
-     - ``config`` and ``test_cut_*`` in the model tests
+     - ``config``, and ``test_cut_on_configuration_change`` and ``test_cut_with_coverage_ahead_of_base`` in the model tests
    * - R3
      - Snappy, SLOTS = 4, MIN_MATCH 4, consecutive 16-byte blocks each with
        four 4-byte matches: four records plus a closing record made *g* = 2,
