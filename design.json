@@ -58,7 +58,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
-      "+test=errors"
+      "+test=errors",
+      "+test=capture +apb_period_ns=1"
     ]
   },
   "spec": "doc/specification.rst",

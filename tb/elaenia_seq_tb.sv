@@ -457,6 +457,7 @@ module elaenia_seq_tb;
 
   // clocks, resets and ports
   realtime period = 1.0;
+  realtime apb_period = 10.0;
   logic clk = 1'b0;
   logic apb_pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -960,7 +961,7 @@ module elaenia_seq_tb;
   logic [31:0] apb_pwdata_next = 32'd0;
 
   always @(posedge apb_pclk) begin
-    #(period * 2.5);
+    #(apb_period * 0.25);
     apb_presetn = apb_presetn_next;
     apb_psel = apb_psel_next;
     apb_penable = apb_penable_next;
@@ -1060,7 +1061,7 @@ module elaenia_seq_tb;
     task apb_complete(input logic [11:0] address, output logic [31:0] read_data, output bit error);
       int waits = 0;
       @(posedge apb_pclk);
-      #(period * 2.6);
+      #(apb_period * 0.26);
       apb_penable_next = 1'b1;
       @(posedge apb_pclk);
       forever begin
@@ -1088,7 +1089,7 @@ module elaenia_seq_tb;
       apb_idle();
       @(posedge apb_pclk);
       apb_done = cycle;
-      #(period * 2.6);
+      #(apb_period * 0.26);
     endtask
 
     // a write, and a second access whose setup phase follows its completing edge
@@ -1103,7 +1104,7 @@ module elaenia_seq_tb;
       apb_idle();
       @(posedge apb_pclk);
       apb_done = cycle;
-      #(period * 2.6);
+      #(apb_period * 0.26);
     endtask
 
     task reg_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
@@ -1822,7 +1823,7 @@ module elaenia_seq_tb;
       quiet_from = cycle + 6;
       apb_hold = 1;
       repeat (4) @(posedge apb_pclk);
-      #(period * 2.6);
+      #(apb_period * 0.26);
 
       // release and the first access reach the pins at the same edge
       apb_presetn_next = 1'b1;
@@ -2175,8 +2176,140 @@ module elaenia_seq_tb;
       check_counters("errors");
     endtask
 
+    // a block left open after steps that each take all sixteen lanes, so four record transfers a step
+    function void heavy_block(input int steps, input int stride);
+      int size = 16 * stride * steps + 128;
+      int reach_end = 16;
+      make_periodic(size, 4, 0);
+      for (int k = 1; k < steps; k++) begin
+        int base = 16 * k;
+        for (int j = 0; j < LANES; j++) begin
+          gen_offset[base + j] = 4 * (1 + urand(2));
+          gen_length[base + j] = reach_end + stride * (j + 1) - (base + j);
+        end
+        reach_end += LANES * stride;
+      end
+      plan_block(size, 0, steps);
+    endfunction
+
+    // a write repeated back to back for as long as it is refused
+    task write_retry(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      bit error = 1;
+      int refused = 0;
+      while (error) begin
+        apb_setup(1, address, data);
+        apb_complete(address, unused, error);
+        if (!error) break;
+        refused++;
+        if (refused > 16) begin
+          fail($sformatf("write of %08h to %03h still refused after %0d tries", data, address, refused));
+          break;
+        end
+      end
+    endtask
+
+    // ENABLE cleared and set again with a new configuration as fast as the bus allows, while the
+    // upstream still offers steps of the open block. Writes that meet ACTIVE still set on the APB
+    // side are refused and repeated at once.
+    task quick_change(input bit snappy, input int min_match, input int delay, output int pending);
+      logic [31:0] unused;
+      bit error;
+      int left;
+      bit restart = delay != model.delay;
+      rate_armed = 0;
+      rate_pending = 0;
+      apb_setup(1, REG_CTRL, {30'd0, shadow_ctrl[1], 1'b0});
+      apb_complete(REG_CTRL, unused, error);
+      if (error) fail("CTRL write clearing ENABLE refused");
+      shadow_ctrl[0] = 1'b0;
+      quiet_from = cycle + 6;
+      if (min_match != shadow_min) begin
+        write_retry(REG_MIN_MATCH, min_match);
+        shadow_min = min_match;
+      end
+      if (delay != shadow_delay) begin
+        write_retry(REG_PROP_DELAY, delay);
+        shadow_delay = delay;
+      end
+      write_retry(REG_CTRL, {30'd0, snappy, 1'b1});
+
+      // The enabling write completes at the next edge and the core cannot take a step before it
+      // captures, so the model captures here. Steps still queued go in after the cut.
+      if (in_ready) fail("in_ready high after ENABLE was cleared and ACTIVE fell");
+      pending = model.transfers.size();
+      left = drive_q.size() + offering;
+      model.capture(snappy, min_match, delay, 0);
+      if (restart) begin
+        plan_restart(delay);
+        plan_next = left;
+        plan_sent = left;
+      end else begin
+        plan_drop();
+      end
+      stream_restart();
+      quiet_from = -1;
+      random_blocks(4, 0);
+      plan_flush();
+      shadow_ctrl = {snappy, 1'b1};
+
+      apb_idle();
+      @(posedge apb_pclk);
+      apb_done = cycle;
+      rate_pending = 1;
+      #(apb_period * 0.26);
+      wait_status(ST_ACTIVE, 1);
+    endtask
+
+    // The change starts zero to three cycles after a heavy step is taken, which moves the
+    // enabling write across the four-cycle rhythm of the heavy steps still in the intake.
+    task heavy_then_change(input int steps, input int phase, input bit snappy, input int min_match,
+                           input int delay);
+      int first = plan_next;
+      int start = cycle;
+      int taken;
+      int pending;
+      heavy_block(steps, model.min_match);
+      plan_send(first + plan_delay + steps);
+      while (drive_q.size() > 4 && cycle - start < 2000) tick();
+      taken = accepted;
+      while (accepted == taken && cycle - start < 2000) tick();
+      if (cycle - start >= 2000) fail("heavy steps not taken");
+      tick(phase);
+      quick_change(snappy, min_match, delay, pending);
+      if (pending == 0) fail("no record transfer pending at the capture, so no step was in flight");
+      $display("INFO change to format %0d, MIN_MATCH %0d, PROP_DELAY %0d at phase %0d: %0d record transfers in flight",
+               snappy, min_match, delay, phase, pending);
+      wait_drain();
+      check_status($sformatf("change to format %0d, MIN_MATCH %0d, PROP_DELAY %0d", snappy, min_match, delay));
+    endtask
+
+    // capture right behind steps in flight, with apb_pclk as fast as clk
+    task test_capture();
+      latency_records = 1;
+      latency_literals = 1;
+      rate_on = 1;
+      configure(0, 4, 16);
+      random_blocks(4, 0);
+      plan_flush();
+      wait_drain();
+      for (int phase = 0; phase < 4; phase++) begin
+        heavy_then_change(24, phase, 1, 4, 16);
+        heavy_then_change(24, phase, 0, 4, 16);
+      end
+      heavy_then_change(24, 0, 0, 8, 16);
+      heavy_then_change(20, 2, 0, 8, 40);
+      heavy_then_change(30, 1, 1, 4, 16);
+      random_blocks(10, 5);
+      plan_flush();
+      wait_drain();
+      check_counters("capture");
+      check_status("capture");
+    endtask
+
     task main();
-      $display("INFO test %s, seed %0d, clk period %0.3f ns", test_name, seed, period);
+      $display("INFO test %s, seed %0d, clk period %0.3f ns, apb_pclk period %0.3f ns", test_name, seed, period,
+               apb_period);
       power_on(test_name == "config");
 
       case (test_name)
@@ -2189,6 +2322,7 @@ module elaenia_seq_tb;
         "apb_reset": test_apb_reset();
         "config": test_config();
         "errors": test_errors();
+        "capture": test_capture();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
@@ -2212,6 +2346,7 @@ module elaenia_seq_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
+    if (!$value$plusargs("apb_period_ns=%f", apb_period)) apb_period = 10.0 * period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0193);
@@ -2220,7 +2355,7 @@ module elaenia_seq_tb;
       forever #(period / 2) clk = ~clk;
       begin
         #(period * 0.37);
-        forever #(period * 5) apb_pclk = ~apb_pclk;
+        forever #(apb_period / 2) apb_pclk = ~apb_pclk;
       end
       begin
         #(period * watchdog_cycles);
