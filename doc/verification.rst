@@ -1,0 +1,100 @@
+Verification
+============
+
+The design is verified at three levels: the reference model with its own
+tests, the self-checking testbench of the whole block, and the sign-off
+command's checks of the testbench (coverage and mutants) and of the netlists.
+Scan shift and reset behaviour of the placed netlist have simulations of
+their own.
+
+Reference model
+---------------
+
+``model/seq_model.py`` implements the specification step by step,
+``model/decode.py`` rebuilds blocks from records and literals, and
+``model/match_finder.py`` turns byte streams into steps.
+``model/make_cases.py`` writes the workload case in ``tests/cases/`` with its
+expected records and literal stream. ``model/test_model.py`` holds 68 tests
+(about 8 s).
+
+Testbench
+---------
+
+``tb/elaenia_seq_tb.sv`` is written from the specification. Its reference of
+the specification's rules predicts every record transfer slot by slot and
+every literal byte, and its decoder rebuilds every block from the east port
+and compares it with the raw bytes sent. Every step is held to the latency
+bound and the nominal rate, and every output is checked in every cycle, also
+while its valid is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - the model's workload case at full rate; prints the throughput figure
+       and cross-checks the reference against the model's expected files
+   * - ``random`` (two seeds)
+     - LZ4 and Snappy traffic with true matches, MIN_MATCH 4 and 16,
+       PROP_DELAY 16 and 192, upstream gaps
+   * - ``edges``
+     - block lengths 1, 4, 5, 8, 12, 13, 16 and 17 in both formats,
+       partial last steps, one-step blocks, a 65,536-byte block without
+       matches
+   * - ``dense``
+     - sixteen takes in one step, back-to-back five-take steps, 16-byte
+       Snappy blocks with four 4-byte matches each
+   * - ``backpressure``
+     - east back-pressure with a formatter that takes records only after
+       their literals, sparse literals, upstream gaps
+   * - ``core_reset``, ``apb_reset``
+     - each reset alone in mid-traffic, with an access on every port in the
+       first cycle after it ends
+   * - ``config``
+     - every ``apb_pslverr`` case, writes while enabled, cuts, counters and
+       STATUS
+   * - ``errors``
+     - every protocol error and its outcome
+   * - ``capture`` (APB at the core period)
+     - a capture with a changed configuration while heavy steps are in
+       flight
+
+SLOTS = 3 is not run by the testbench, because the sign-off testbench runs
+the design with its parameters as written.
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage check reads 99.7% of lines and 99.6% of branches over
+the runs. The mutation check catches 27 of 30 mutants drawn over all modules
+and 20 of 21 in control logic (one proved equivalent). Three mutants survive
+and have no test that can reach them:
+
+* ``rtl/seq_intake.v``, ``~cut_pending`` stuck at 1 in ``take_step``. The
+  first step after a capture is accepted at the same edge that takes the cut
+  into stage 1, because ``in_ready`` rises two cycles after the capture, so a
+  pending cut and a waiting step never meet. The term changes no output in
+  any reachable state.
+* ``rtl/seq_regs.v``, two carry-lookahead terms of the low half of the
+  BLOCKS counter. The first changes a count only at 1,703,935 blocks and the
+  second at 2\ :sup:`30` - 1; the counter rises by at most one a cycle, so
+  the first needs at least 1.7 ms of simulated time, against a budget of
+  40 s of simulation for all runs (about 0.5 ms simulated), and no run can
+  preset a counter.
+
+Known weaknesses
+----------------
+
+* The ``capture`` run reaches a capture with steps in flight only with the
+  APB clock near the core period, and only FORMAT changes are fast enough;
+  MIN_MATCH and PROP_DELAY changes need a second write.
+* Literal words are checked byte by byte, not against the exact word
+  boundaries, which the specification leaves to the packer within the age
+  limit.
+* The 48-bit counters are checked only in their low bits; their high words
+  and wrap are not exercised.
+* The scan shift simulation checks shift only: capture through the clock
+  gates' test enable and timing are not simulated.
+* The four-state reset check covers both resets asserted together with idle
+  inputs, not each reset alone.

@@ -28,7 +28,7 @@ The specification is `doc/specification.rst`, the ports and registers are in
 | scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops | r03, 7229c4f |
 | static IR drop | 3% per rail | 2.22% VDD, 1.91% VSS (floorplan estimate) | r02, 7229c4f |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | sign-off coverage, 099e7a2 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, 099e7a2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 21 (one equivalent) | sign-off mutants, 22a5fff |
 | setup and hold at SS and FF, routed | met in both modes | not signed off yet | |
 | DRC, LVS | no error beyond a stock block's | not run yet | |
 
@@ -66,6 +66,5 @@ The RTL, the testbench, the constraints and the flow through global
 placement are in place, and placed timing at SS is within 3 ps of the period
 with scan flip-flops and clock gates. The block is **not signed off**: the
 clock tree, routing, GDS and the full `signoff` run in both modes are the
-open work, as are the trial ECO and the kit update. Four mutants survive the
-testbench (a capture while steps are in flight, a step taken while a cut is
-pending, and two carry terms of the 48-bit block counter).
+open work, as are the trial ECO and the kit update. Three mutants survive the
+testbench, none reachable by a test (see `doc/verification.rst`).
