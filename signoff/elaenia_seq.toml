@@ -27,3 +27,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned and no register is wider than 8 bits, so these bits are ignored as the interface states"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is an outside pin, synchronized by two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.stage1"]
+modes = ["func"]
+reason = "the APB reset is an outside pin, synchronized by two flops on apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.active_state", "u_regs.idle_status", "u_regs.reset_status", "u_regs.sticky"]
+reason = "snapshot acknowledge toggle, ACTIVE, IDLE, CORE_RESET and the sticky error bits: single bits from the core into the APB side, each through seq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_regs.snapshot_request"]
+reason = "CTRL.ENABLE and the snapshot request toggle: single bits from the APB side into the core, each through seq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_bank"]
+to = ["u_regs.response_data"]
+reason = "the counter snapshot bank is held stable from the acknowledge until the next request, and the APB side reads it only through a gate driven by the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ctrl_format", "u_regs.min_match", "u_regs.prop_delay"]
+reason = "the configuration words are held stable while ENABLE or ACTIVE is set, and the core samples them only at a capture, which follows the synchronized ENABLE"
