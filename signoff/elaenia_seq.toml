@@ -28,6 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
 
+# the specification's latency bound, over the workload's steps that meet its condition
+[[goal]]
+figure = "bench_latency_cycles"
+max = 14
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
@@ -67,3 +72,10 @@ reason = "the counter snapshot bank is held stable from the acknowledge until th
 scheme = "qualified"
 from = ["u_regs.ctrl_format", "u_regs.min_match", "u_regs.prop_delay"]
 reason = "the configuration words are held stable while ENABLE or ACTIVE is set, and the core samples them only at a capture, which follows the synchronized ENABLE"
+
+# The chip's bump sites, one point feed a bump on the nearest M9 strap, each
+# rail's bumps 50 um apart and the two rails offset by 25 um (the feed model of
+# flow/ir.tcl, which writes the same points to build/pnr/reports/bumps_*.csv).
+[power]
+sources.VDD = [["M9", 49.060, 13.585], ["M9", 49.060, 63.585], ["M9", 49.060, 113.585], ["M9", 92.260, 13.585], ["M9", 92.260, 63.585], ["M9", 92.260, 113.585], ["M9", 146.260, 13.585], ["M9", 146.260, 63.585], ["M9", 146.260, 113.585]]
+sources.VSS = [["M9", 13.960, 38.585], ["M9", 13.960, 88.585], ["M9", 67.960, 38.585], ["M9", 67.960, 88.585], ["M9", 121.960, 38.585], ["M9", 121.960, 88.585], ["M9", 165.160, 38.585], ["M9", 165.160, 88.585]]

@@ -695,6 +695,7 @@ module elaenia_seq_tb;
   int max_groups = 0;
   int worst_record = 0;
   int worst_literal = 0;
+  int worst_bound = 0;
   int record_transfers = 0;
   int cut_records = 0;
   int literal_words = 0;
@@ -832,6 +833,7 @@ module elaenia_seq_tb;
         int low = 9 + t.index;
         int high = low + model.extra_before[slot];
         if (latency > worst_record) worst_record = latency;
+        if (model.extra_total[slot] == 0 && latency > worst_bound) worst_bound = latency;
         if (latency < low || latency > high) begin
           fail($sformatf("record transfer %0d of step %0d left %0d cycles after acceptance, expected %0d to %0d",
                          t.index, t.step, latency, low, high));
@@ -892,6 +894,7 @@ module elaenia_seq_tb;
           int latency = cycle - model.accept_cycle[slot];
           int high = 14 + model.extra_total[slot];
           if (latency > worst_literal) worst_literal = latency;
+          if (model.extra_total[slot] == 0 && latency > worst_bound) worst_bound = latency;
           if (latency < 10 || latency > high) begin
             fail($sformatf("literal byte of step %0d left %0d cycles after acceptance, expected 10 to %0d",
                            model.literals[i].step, latency, high));
@@ -2334,6 +2337,8 @@ module elaenia_seq_tb;
                accepted, record_transfers, literal_words, decoder.blocks_done, decoder.bytes_done);
       $display("INFO worst latency: records %0d, literals %0d cycles; %0d heavy steps, %0d cut records, %0d steps with protocol errors",
                worst_record, worst_literal, heavy_steps, cut_records, model.count[CN_PROTOCOL_ERRORS]);
+      // latency of the steps under the bound's condition
+      if (worst_bound > 0) $display("FIGURE latency_cycles %0d", worst_bound);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);
     endtask
