@@ -1,0 +1,232 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(NUM_CORES)
+
+# corners and modes
+set liberty_ff [lmap lib $liberty_ss {string map {_SS_ _FF_} $lib}]
+foreach lib [lsort -unique [concat $liberty_ss $liberty_ff]] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/4_place.odb
+
+unset -nocomplain ::clock_tree_built
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner {ss ff} {
+  foreach mode {func shift} {
+    define_scene ${corner}_$mode -mode $mode -liberty [set liberty_$corner]
+  }
+}
+set_mode func
+
+source $rc_script
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+
+# Flops and clock gates stay LVT, so repairs may not move them to another threshold.
+set_dont_use {*DFF*_R *DFF*_SL SDF*_R SDF*_SL ICG*_R ICG*_SL DHL*_R DHL*_SL DLL*_R DLL*_SL}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+# Placement leaves many ports wired straight into logic. Every switching port
+# gets a buffer of its own, the cell that the constraints drive the inputs
+# with, in place of the delay cell that would be picked by size.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
+set cells_before [llength [$block getInsts]]
+
+# macro clock pins
+# The builder would give the SRAMs a macro tree of their own, clocked well
+# before the flops, so their clock pins leave the net until the register tree
+# stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      lappend pins [list $iterm [$iterm getNet]]
+    }
+  }
+  foreach item $pins {
+    [lindex $item 0] disconnect
+  }
+  if {[llength $pins]} {
+    lappend macro_clocks [list $inst $pins]
+  }
+}
+puts "cts: [llength $macro_clocks] macros taken off the clock nets"
+
+# clock tree
+# Clock wires are priced on M5, where the tree is routed, in place of the
+# platform's estimate, which is about 2.5 times M5's resistance. Options
+# that only the router's own tree builder knows, such as a bound on skew,
+# come in CTS_ARGS.
+set clock_buffer BUFx12_ASAP7_75t_L
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
+
+# hang the macros
+# A macro's buffer drives 25 to 50 fF and is about one level slower than a
+# leaf buffer, so it hangs one level above the nearest leaf buffer's input,
+# and the macro clock pin lands at about the register arrival.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc tree_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found $inst
+          lappend next $output
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] eq "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc parent_net {net root} {
+  if {$net eq $root} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set index 0
+foreach item $macro_clocks {
+  lassign $item inst pins
+  lassign [centre [$inst getBBox]] x y
+  set root [lindex $pins 0 1]
+  set feed $root
+  set best {}
+  foreach leaf [tree_buffers $root] {
+    if {![drives_registers [[$leaf findITerm Y] getNet]]} {
+      continue
+    }
+    lassign [centre [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set feed [parent_net [[$leaf findITerm A] getNet] $root]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "macro_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pair $pins {
+    [lindex $pair 0] connect $net
+  }
+  lassign [centre [[lindex $pins 0 0] getBBox]] pin_x pin_y
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s, %.1f um from its leaf" [$inst getName] [$feed getName] \
+    [expr {$best eq {} ? 0 : double($best) / $dbu}]]
+  incr index
+}
+detailed_placement
+
+set clock_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# port budgets
+# The constraints are read again with the tree in place, so that the port
+# delays count from the mean register clock arrival.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
+proc report_scenes {file label} {
+  set channel [open $file a]
+  foreach scene {ss_func ff_func ss_shift ff_shift} {
+    puts $channel [format "%s %s setup %.2f tns %.2f hold %.2f tns %.2f" $label $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  close $channel
+}
+
+set report $::env(REPORTS_DIR)/5_cts_timing.rpt
+file delete $report
+tee -file $report -append {report_clock_latency}
+tee -file $report -append {report_clock_skew -setup}
+tee -file $report -append {report_clock_skew -hold}
+report_scenes $report tree
+
+# timing repair
+# Setup keeps 50 ps in hand for a later ECO, also while hold is repaired,
+# since hold buffers on shared input nets otherwise eat it. Hold is aimed
+# a few ps past the 8 ps of uncertainty in the constraints.
+set setup_margin 50
+set hold_margin 4
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_cts.odb
+write_def $::env(RESULTS_DIR)/5_cts.def
+
+# report
+estimate_parasitics -placement
+set channel [open $report a]
+puts $channel "clock tree cells $clock_cells, hold cells $hold_cells"
+foreach scene {ss_func ff_func} {
+  puts $channel [format "mean register arrival %s clk %.1f apb_pclk %.1f" $scene \
+    [mean_clock_arrival clk $scene] [mean_clock_arrival apb_pclk $scene]]
+}
+foreach pin [get_pins -of_objects [get_nets macro_clock_*] -filter "direction == input"] {
+  puts $channel [format "macro clock %s late arrival %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $channel
+report_scenes $report repaired
+tee -file $report -append {report_clock_latency}
+tee -file $report -append {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}}
+tee -file $report -append {report_checks -path_delay min -group_path_count 3}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_design_area}

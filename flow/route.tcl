@@ -1,0 +1,108 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(NUM_CORES)
+
+# corners and modes
+set liberty_ff [lmap lib $liberty_ss {string map {_SS_ _FF_} $lib}]
+foreach lib [lsort -unique [concat $liberty_ss $liberty_ff]] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/5_cts.odb
+source $rc_script
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner {ss ff} {
+  foreach mode {func shift} {
+    define_scene ${corner}_$mode -mode $mode -liberty [set liberty_$corner]
+  }
+}
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
+set_dont_use {*DFF*_R *DFF*_SL SDF*_R SDF*_SL ICG*_R ICG*_SL DHL*_R DHL*_SL DLL*_R DLL*_SL}
+
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/6_route_timing.rpt
+file delete $report
+
+proc report_scenes {file label} {
+  set channel [open $file a]
+  foreach scene {ss_func ff_func ss_shift ff_shift} {
+    puts $channel [format "%s %s setup %.2f tns %.2f hold %.2f tns %.2f" $label $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  close $channel
+}
+
+# global route
+# Signals stay on M2 to M7, with M1 for pin access only, and M8 and M9 carry
+# the supply mesh.
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
+estimate_parasitics -global_routing
+report_scenes $report global_route
+
+# repair on global routes
+# The repair is left out when setup misses by over a tenth of the period,
+# because the router then stalls on the incremental routes. Fix the netlist
+# or the placement first in that case.
+set setup_margin 50
+set hold_margin 4
+if {[worst_slack -max -scene ss_func] > -100} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  set cells_before_hold [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_scenes $report repaired
+  set channel [open $report a]
+  puts $channel "hold cells $hold_cells"
+  close $channel
+} else {
+  puts "route: setup misses by over 100 ps at global route, so the repair is left out"
+}
+
+# antennas
+# The ASAP7 technology LEF has no antenna rules, so the check finds nothing
+# and no diode is placed.
+check_antennas
+
+# detailed route
+set drc_report $::env(REPORTS_DIR)/6_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+set channel [open $report a]
+puts $channel "router violations $violations"
+close $channel
+
+# fill
+# Each threshold flavour has its own implant, so gaps take fillers of the
+# flavour around them.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+add_global_connection -net $pdn(power_net) -pin_pattern {^VDD$} -power
+add_global_connection -net $pdn(ground_net) -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# results
+write_db $::env(RESULTS_DIR)/6_route.odb
+write_def $::env(RESULTS_DIR)/6_route.def
+write_def $::env(FINAL_DEF)
+write_verilog -remove_cells {FILLER*} $::env(RESULTS_DIR)/6_route.v
+
+# report
+tee -file $report -append {report_wire_length -summary}
+tee -file $report -append {report_design_area}
