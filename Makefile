@@ -63,7 +63,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/elaenia_seq.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_DIR ?= build/signoff
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,mutants,coverage
 PLACED_DEF = $(RESULTS_DIR)/4_place.def
 
 define signoff_run
@@ -80,6 +80,25 @@ early: $(PLACED_DEF)
 
 ci-signoff:
 	$(call signoff_run,--only $(CI_CHECKS),$(SIGNOFF_DIR)/ci)
+
+# sign-off
+# The whole flow to GDS, then the sign-off command with every check in both
+# modes, then the project's own checks of the targets that it does not
+# measure. Every part runs even when an earlier one fails, and the exit is
+# zero only when the verdict is SIGNOFF PASS and every own check passes.
+FINAL_NETLIST = $(RESULTS_DIR)/6_route.v
+
+signoff: final
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/elaenia_seq 2>&1 | tee $(SIGNOFF_DIR)/elaenia_seq.log || status=1; \
+	grep -qE '^SIGNOFF PASS ' $(SIGNOFF_DIR)/elaenia_seq.log || status=1; \
+	for check in check_layout check_layout_bad scan_shift reset_xcheck verify_bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	python3 scripts/check_targets.py --netlist $(FINAL_NETLIST) || status=1; \
+	sh tests/targets_bad/run.sh || status=1; \
+	exit $$status
 
 # continuous integration
 # Each step is timed into CI_TIMES, and the first failure ends the run with the summary.
@@ -117,4 +136,4 @@ ci-flow:
 
 FORCE:
 
-.PHONY: all synth equivalence early ci-signoff ci ci-flow FORCE
+.PHONY: all synth equivalence early signoff ci-signoff ci ci-flow FORCE
