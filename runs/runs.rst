@@ -53,3 +53,30 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - not run
      - 7,437
+   * - r04 flow checks, early sign-off
+     - dfcddba
+     - global placement
+     - 
+     - 
+     - -7.7 (ideal clocks, chain heads)
+     - 0
+     - not run
+     - 7,437
+   * - r05 first route
+     - 95e30d6
+     - GDS
+     - +84.4 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 8,405
+   * - r06 first whole sign-off
+     - b1e820b
+     - sign-off
+     - +84.4
+     - 0
+     - +5.0
+     - 0
+     - 0 (deck)
+     - 8,405

@@ -20,17 +20,19 @@ The specification is `doc/specification.rst`, the ports and registers are in
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput (workload) | 15.5 bytes per cycle or more | 15.96 | testbench `workload`, 099e7a2 |
-| latency | 14 cycles (with the specification's condition) | held on every step of ten runs | testbench, 099e7a2 |
+| latency | 14 cycles (with the specification's condition) | 14 worst in the workload; held on every step of eleven runs | r06, b1e820b |
 | size | about 50,000 cells | 49,572 cells, 12,414 flops (SLOTS = 4) | r01, 9d6d498 |
-| SLVT share | at most 35% of cells | 10.4% | r01, 9d6d498 |
+| SLVT share | at most 35% of cells | 10.4% synthesized, 6.1% routed | r01, 9d6d498; r06, b1e820b |
 | starting utilization | 53% | 52.99% (core 183.870 x 122.580 um) | r02, 7229c4f |
 | placed setup at SS | WNS -50 ps or better | -2.9 ps (TNS -2.9 ps), ideal clocks | r03, 7229c4f |
 | scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops | r03, 7229c4f |
-| static IR drop | 3% per rail | 2.22% VDD, 1.91% VSS (floorplan estimate) | r02, 7229c4f |
+| static IR drop, floorplan estimate | 3% per rail | 2.22% VDD, 1.91% VSS (40 mW of logic assumed) | r02, 7229c4f |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | sign-off coverage, 099e7a2 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 21 (one equivalent) | sign-off mutants, 22a5fff |
-| setup and hold at SS and FF, routed | met in both modes | not signed off yet | |
-| DRC, LVS | no error beyond a stock block's | not run yet | |
+| setup at SS, hold at SS and FF, routed, both modes | met | setup +84.4 ps, hold +5.0 ps, TNS 0 | r06, b1e820b |
+| DRC, LVS | no error beyond a stock block's | both pass | r06, b1e820b |
+| static IR drop, chip bump feeds | 3% per rail | **5.36% VDD, 3.40% VSS (open)** | r06, b1e820b |
+| outline | | die 188.190 x 126.900 um, core 183.870 x 122.580 um | r02, 7229c4f |
 
 ## Building
 
@@ -62,9 +64,11 @@ Python 3 with pytest runs the model tests.
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow through global
-placement are in place, and placed timing at SS is within 3 ps of the period
-with scan flip-flops and clock gates. The block is **not signed off**: the
-clock tree, routing, GDS and the full `signoff` run in both modes are the
-open work, as are the trial ECO and the kit update. Three mutants survive the
-testbench, none reachable by a test (see `doc/verification.rst`).
+The RTL is frozen: the first whole sign-off run found nothing that calls for
+an RTL change, and later RTL changes need a reason from a report, a review or
+a failing test. The routed block passes every sign-off check in both modes
+except the static IR drop, so it is **not signed off**: with the chip's bumps
+as point feeds 50 um apart, the drop reads 5.36% on VDD and 3.40% on VSS at
+the record FIFO at the east edge (`signoff/pending`, `runs/r06_first_signoff.rst`).
+The trial ECO and the late kit update are not started. Three mutants survive
+the testbench, none reachable by a test (`doc/verification.rst`).
