@@ -8,9 +8,12 @@ sends match records and a packed literal stream to the output formatter. It is
 one flat hardened block on ASAP7 with ten SRAM macros, closed at the SS corner
 (0.63 V, 100 C).
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed layout that `make place` draws (`build/pnr/reports/4_place.png`), scaled to 400 pixels wide: window banks in two columns in the middle, FIFO macros at the east edge, step pins on the west edge.
+The picture is the routed layout that `make final` draws
+(`build/pnr/reports/6_route.png`), scaled to 400 pixels wide: the window banks
+stand in two columns in the middle, the FIFO macros at the east edge, and the
+step pins along the west edge.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review is `doc/design_review.rst`.
