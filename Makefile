@@ -31,6 +31,7 @@ all: synth
 
 -include flow/flow.mk
 -include flow/verify.mk
+-include eco/trial.mk
 
 # flow/flow.mk may name a later netlist for the equivalence check.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
