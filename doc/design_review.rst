@@ -79,14 +79,17 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - serious
      - The frozen flow repairs to about 50 ps of setup margin at SS, and a
        trial ECO on a copy of the first closed database measures the margin.
-     - the trial ECO run in ``runs/`` (not run yet)
+     - the trial ECO run (``make eco_trial``, record r08: setup at SS +70.5 ps
+       before, +59.7 ps under the updated kit, +72.1 ps after replacing the
+       3,844 banned instances, no other instance changed)
    * - 8
      - Six FIFO macros at 3 mW each in a strip of about 26 x 115 um read about
        6% of static drop with point feeds.
      - moderate
      - The grid is denser over the strip and analysed at the floorplan with
        estimated power; the bump pitch is stated in the integration notes.
-     - the floorplan IR estimate in ``runs/`` and the sign-off ``ir`` check
+     - the floorplan IR estimate (records r02 and r07) and the sign-off
+       ``ir`` check (records r06 and r07)
    * - R1
      - LZ4, one 65,536-byte block with no usable proposals. Its only record
        forms at the last step, while its 4,096 literal words leave first. A

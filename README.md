@@ -35,6 +35,7 @@ The specification is `doc/specification.rst`, the ports and registers are in
 | setup at SS, hold at SS and FF, routed, both modes | met | setup +84.4 ps, hold +5.0 ps, TNS 0 | r06, b1e820b |
 | DRC, LVS | no error beyond a stock block's | both pass | r06, b1e820b |
 | static IR drop, chip bump feeds | 3% per rail | **5.36% VDD, 3.40% VSS (open)** | r06, b1e820b |
+| trial ECO, late kit update | no banned instance, at most 3% other changes | 3,844 replaced, 0 other; setup at SS +72.1 ps after | r08, 5b30e59 |
 | outline | | die 188.190 x 126.900 um, core 183.870 x 122.580 um | r02, 7229c4f |
 
 ## Building
