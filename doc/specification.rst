@@ -528,16 +528,21 @@ Power grid and IR drop
 Signals route on M1 to M7 and the supplies on M8 and M9, which carry the
 block's supply pins. The grid has M1 and M2 rails in every row, M5 straps at
 5.4 um (2.7 um over the window, 1.536 um over the FIFO strip so that every
-macro rail pair is crossed), M6 and M7 straps, and an M8 and M9 mesh at 5.4 um
-and 10.8 um with a second M9 pair between each two over the FIFO strip. The
-FIFO strip draws 18 mW from six macros in about 26 x 115 um, about four times
-the block's average density, which is why the grid is denser there.
+macro rail pair is crossed), M6 and M7 straps, and an M8 and M9 mesh, both
+1.6 um wide at a 5.4 um pitch, with M8 running to the die edge and a VDD strap
+on M9 in the east margin. The FIFO strip draws 18 mW from six macros in about
+26 x 115 um, about four times the block's average density, which is why the
+grid is densest there and reaches the east edge.
 
 The static drop is held to 3% of the supply on each rail. The feed model is
-the chip's bump sites on M9: one point feed for each bump, each rail's bumps
-50 um apart and the two rails offset by 25 um. The integration notes state the
-same pitch. At the floorplan, with 3 mW for each macro and 40 mW for the
-logic, the estimate reads 2.22% on VDD and 1.91% on VSS.
+the chip's bump sites on M9: each rail's bumps stand 50 um apart on a map
+centred on the die, the two rails offset by 25 um, and each bump is a 16 um
+pad that feeds every strap of its net under it, modelled as points 2 um apart
+along those straps. The east VDD bump column's pad overlaps the die's east
+margin by 2 um, where the margin strap meets it. The integration notes state
+the same model. With the workload's power (96.6 mW, 30 mW of it in the
+macros) the drop reads 1.27% on VDD and 1.15% on VSS. The first grid, fed at
+one point a bump, read 5.36% and 3.40%.
 
 Scan, clock tree and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,5 +564,8 @@ Integration notes
 * The formatter must take literal words independently of records and must
   hold up to 65,536 bytes of literals ahead of their record.
 * The chip's bumps for VDD and VSS are assumed on M9 at a 50 um pitch for
-  each rail.
+  each rail, on a map centred on the block with the rails offset by 25 um,
+  each a 16 um pad. The east VDD column's pads overlap the block's east
+  margin, so a neighbour that abuts the east edge keeps its M9 0.6 um clear
+  of the edge.
 * Both clocks must run while their resets are asserted.

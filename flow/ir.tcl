@@ -68,18 +68,23 @@ foreach inst [$block getInsts] {
 
 # bumps
 # Each rail has a bump every bump pitch in x and y, the two rails offset by
-# half a pitch, centred on the die. A bump feeds its nearest M9 strap at one point.
+# half a pitch, and the map is centred on the die. A bump is a pad on M9, so it
+# feeds every strap of its net under the pad at points a feed pitch apart.
+# Pads over the die edge count with the part that lies on the die.
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set pitch $ir(bump_pitch)
+set half_pad [expr {$ir(pad_size) / 2.0}]
+set steps [expr {int(round($ir(pad_size) / $ir(feed_pitch)))}]
 
 set report [open $::env(REPORTS_DIR)/ir_floorplan.rpt w]
 puts $report [format "logic_power_mw %.1f" [expr {1000 * $ir(logic_power)}]]
 puts $report [format "macro_power_mw %.1f" [expr {1000 * $ir(macro_power)}]]
 puts $report [format "bump_pitch_um %.1f" $pitch]
+puts $report [format "pad_size_um %.1f" $ir(pad_size)]
 set failed 0
 foreach net [list $pdn(power_net) $pdn(ground_net)] shift {0.0 0.5} volts [list $ir(supply) 0.0] {
   set straps {}
@@ -91,34 +96,40 @@ foreach net [list $pdn(power_net) $pdn(ground_net)] shift {0.0 0.5} volts [list 
       }
     }
   }
+  set straps [lsort -unique $straps]
 
   set sources $::env(REPORTS_DIR)/bumps_$net.csv
   set file [open $sources w]
   set bumps 0
-  set first_x [expr {$centre_x + $shift * $pitch - ceil(($centre_x + $shift * $pitch) / $pitch) * $pitch}]
-  set first_y [expr {$centre_y + $shift * $pitch - ceil(($centre_y + $shift * $pitch) / $pitch) * $pitch}]
-  for {set x $first_x} {$x <= $die_width} {set x [expr {$x + $pitch}]} {
-    for {set y $first_y} {$y <= $die_height} {set y [expr {$y + $pitch}]} {
-      if {$x < 0 || $y < 0} {
-        continue
-      }
-      set best {}
+  set points 0
+  set offset [expr {$shift * $pitch}]
+  set first_x [expr {$centre_x + $offset - floor(($centre_x + $offset + $half_pad) / $pitch) * $pitch}]
+  set first_y [expr {$centre_y + $offset - floor(($centre_y + $offset + $half_pad) / $pitch) * $pitch}]
+  for {set x $first_x} {$x - $half_pad < $die_width} {set x [expr {$x + $pitch}]} {
+    for {set y $first_y} {$y - $half_pad < $die_height} {set y [expr {$y + $pitch}]} {
+      set fed 0
       foreach strap $straps {
         lassign $strap strap_x strap_lly strap_ury
-        if {$y < $strap_lly || $y > $strap_ury} {
+        if {abs($strap_x - $x) > $half_pad} {
           continue
         }
-        if {$best eq {} || abs($strap_x - $x) < abs($best - $x)} {
-          set best $strap_x
+        for {set step 0} {$step < $steps} {incr step} {
+          set point_y [expr {$y - $half_pad + ($step + 0.5) * $ir(feed_pitch)}]
+          if {$point_y < $strap_lly || $point_y > $strap_ury} {
+            continue
+          }
+          puts $file [format "%.3f,%.3f,%.3f,%.3f" $strap_x $point_y $ir(feed_size) $volts]
+          incr points
+          set fed 1
         }
       }
-      if {$best ne {}} {
-        puts $file [format "%.3f,%.3f,%.3f,%.3f" $best $y $ir(bump_size) $volts]
-        incr bumps
-      }
+      incr bumps $fed
     }
   }
   close $file
+  if {$points == 0} {
+    error "ir estimate: no $net strap lies under a bump"
+  }
 
   set_pdnsim_net_voltage -net $net -voltage $volts
   analyze_power_grid -net $net -vsrc $sources -voltage_file $::env(REPORTS_DIR)/ir_$net.csv
@@ -139,8 +150,8 @@ foreach net [list $pdn(power_net) $pdn(ground_net)] shift {0.0 0.5} volts [list 
   if {$percent > $ir(limit_pct)} {
     set failed 1
   }
-  puts $report [format "ir_drop %s bumps %d worst_mv %.2f worst_pct %.2f limit_pct %.1f %s" \
-    $net $bumps [expr {1000 * $worst}] $percent $ir(limit_pct) $verdict]
+  puts $report [format "ir_drop %s bumps %d points %d worst_mv %.2f worst_pct %.2f limit_pct %.1f %s" \
+    $net $bumps $points [expr {1000 * $worst}] $percent $ir(limit_pct) $verdict]
 }
 close $report
 

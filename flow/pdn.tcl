@@ -13,25 +13,6 @@ add_global_connection -net $pdn(ground_net) -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power $pdn(power_net) -ground $pdn(ground_net)
 
-# fifo strip
-set strip_llx {}
-set strip_urx {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set llx [expr {double([$box xMin]) / $dbu}]
-  set urx [expr {double([$box xMax]) / $dbu}]
-  if {$strip_llx eq {} || $llx < $strip_llx} {
-    set strip_llx $llx
-  }
-  if {$strip_urx eq {} || $urx > $strip_urx} {
-    set strip_urx $urx
-  }
-}
-set core_llx [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn(pin_layers)
 add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
@@ -39,19 +20,8 @@ add_pdn_stripe -grid core -layer M2 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer M5 {*}$pdn(m5)
 add_pdn_stripe -grid core -layer M6 {*}$pdn(m6)
 add_pdn_stripe -grid core -layer M7 {*}$pdn(m7)
-add_pdn_stripe -grid core -layer M8 {*}$pdn(m8)
+add_pdn_stripe -grid core -layer M8 {*}$pdn(m8) -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 {*}$pdn(m9)
-
-# Extra M9 pairs sit halfway between the regular ones over the FIFO strip,
-# which draws about four times the block's average current density.
-set pitch [dict get $pdn(m9) -pitch]
-set offset [expr {[dict get $pdn(m9) -offset] + $pitch / 2}]
-set first [expr {int(ceil(($strip_llx - $core_llx - $offset) / $pitch))}]
-set last [expr {int(floor(($strip_urx - $core_llx - $offset) / $pitch))}]
-if {$last >= $first} {
-  add_pdn_stripe -grid core -layer M9 {*}$pdn(m9) -offset [expr {$offset + $first * $pitch}] \
-    -number_of_straps [expr {$last - $first + 1}]
-}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -77,6 +47,37 @@ add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch $pdn(cut_pitch_m6_m7)
 add_pdn_connect -grid fifos -layers {M7 M8}
 
 pdngen
+
+# east edge strap
+# The core ends 2.16 um short of the east edge, and the east column of VDD
+# bumps reaches only that margin. The grid cannot place straps outside the
+# core, so a VDD strap is drawn there by hand on the M8 straps, which run to
+# the die edge, with the grid's own M8 to M9 via at each crossing.
+set power_wire [lindex [[$block findNet $pdn(power_net)] getSWires] 0]
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set edge_via {}
+set crossings {}
+foreach box [$power_wire getWires] {
+  if {[$box isVia]} {
+    set via [$box getBlockVia]
+    if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
+      set edge_via $via
+    }
+  } elseif {[$box getTechLayer] eq $m8 && [$box xMax] == [[$block getDieArea] xMax]} {
+    lappend crossings [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {$edge_via eq {} || $crossings eq {}} {
+  error "pdn: no M8 strap or M8 to M9 via for the east edge strap"
+}
+set half_width [expr {round([dict get $pdn(m9) -width] * $dbu / 2)}]
+set edge_x [expr {[[$block getDieArea] xMax] - round($pdn(east_strap_inset) * $dbu)}]
+odb::dbSBox_create $power_wire $m9 [expr {$edge_x - $half_width}] [[$block getCoreArea] yMin] \
+  [expr {$edge_x + $half_width}] [[$block getCoreArea] yMax] STRIPE
+foreach y $crossings {
+  odb::dbSBox_create $power_wire $edge_via $edge_x $y STRIPE
+}
 
 check_supplies -floorplanning
 

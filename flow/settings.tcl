@@ -51,10 +51,13 @@ set pdn(rail_width) 0.018
 set pdn(m5) {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set pdn(m6) {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set pdn(m7) {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0}
-# M8 and M9 are thin in this kit, so the mesh is dense; M9 gets a second
-# pair between each two over the FIFO strip.
+# M8 and M9 carry no signals, so the mesh is as dense as the deck allows.
 set pdn(m8) {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
-set pdn(m9) {-width 1.6 -spacing 1.1 -pitch 10.8 -offset 1.0}
+set pdn(m9) {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
+# The VDD strap in the east margin ends 0.4 um from the die edge. A neighbour
+# that abuts the east edge must keep its M9 0.6 um clear of the edge, which the
+# 1 um spacing of wide M9 needs.
+set pdn(east_strap_inset) 1.2
 set pdn(window_m5) {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6}
 set pdn(fifo_m5) {-width 0.12 -spacing 0.264 -pitch 1.536 -offset 0.12}
 set pdn(fifo_m6) {-width 0.16 -spacing 0.224 -pitch 3.072 -offset 0.352}
@@ -66,14 +69,18 @@ set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
 # ir estimate
+# A bump is a 16 um pad on M9. Points 2 um apart on each strap under it stand
+# for the pad, and each point is a source as wide as the strap.
 set ir(supply) 0.63
 set ir(limit_pct) 3.0
 set ir(bump_pitch) 50.0
-set ir(bump_size) 1.6
+set ir(pad_size) 16.0
+set ir(feed_pitch) 2.0
+set ir(feed_size) 1.6
 set ir(macro_power) 3.0e-3
-# Timing analysis gives about 20 mW of logic at SS with a toggle rate of 0.1,
-# before wires and the clock tree; the estimate takes twice that.
-set ir(logic_power) 40.0e-3
+# The routed block draws 96.6 mW in the workload at TT, 30 mW of it in the
+# macros, so the logic takes the remaining 66.6 mW.
+set ir(logic_power) 66.6e-3
 
 # placement
 set place(density) 0.62
