@@ -54,6 +54,12 @@ sources from the same bump files.
 
 On the new layout the sign-off ``ir``, ``grid``, ``routing`` and ``macros``
 checks pass, with no router violation, and the layout check passes 111 items.
+A second run of the checks that the layout can move (``placement``, ``lvs``,
+``parasitics``, ``electrical``, ``slack``, ``corners``, ``clocks``, ``drc``)
+passed too, with setup +84.6 ps at SS and hold +5.8 ps at FF. The checks of
+the RTL, testbench and netlists (design, bench, coverage, mutants, gatesim,
+equivalence, crossings) ran in r06 on the same RTL and netlist and were not
+repeated, so no single whole sign-off run on this layout has been made yet.
 The floorplan estimate gives M8 and M9 the extraction rules' 0.336 and 0.356
 ohm a square where sign-off uses 0.401, so it reads about a fifth low. Counting
 the east VDD bump column, whose pads overlap the die by 2 um, is an assumption

@@ -32,9 +32,9 @@ The specification is `doc/specification.rst`, the ports and registers are in
 | static IR drop, floorplan estimate | 3% per rail | 2.22% VDD, 1.91% VSS (40 mW of logic assumed) | r02, 7229c4f |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | sign-off coverage, 099e7a2 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 21 (one equivalent) | sign-off mutants, 22a5fff |
-| setup at SS, hold at SS and FF, routed, both modes | met | setup +84.4 ps, hold +5.0 ps, TNS 0 | r06, b1e820b |
-| DRC, LVS | no error beyond a stock block's | both pass | r06, b1e820b |
-| static IR drop, chip bump feeds | 3% per rail | **5.36% VDD, 3.40% VSS (open)** | r06, b1e820b |
+| setup at SS, hold at SS and FF, routed, both modes | met | setup +84.6 ps, hold +5.8 ps, TNS 0 | r07, a28af10 |
+| DRC, LVS | no error beyond a stock block's | both pass | r07, a28af10 |
+| static IR drop, chip bump feeds | 3% per rail | 1.27% VDD, 1.15% VSS (5.36% and 3.40% with the first grid, r06) | r07, a28af10 |
 | trial ECO, late kit update | no banned instance, at most 3% other changes | 3,844 replaced, 0 other; setup at SS +72.1 ps after | r08, 5b30e59 |
 | outline | | die 188.190 x 126.900 um, core 183.870 x 122.580 um | r02, 7229c4f |
 
@@ -69,10 +69,14 @@ Python 3 with pytest runs the model tests.
 ## Status
 
 The RTL is frozen: the first whole sign-off run found nothing that calls for
-an RTL change, and later RTL changes need a reason from a report, a review or
-a failing test. The routed block passes every sign-off check in both modes
-except the static IR drop, so it is **not signed off**: with the chip's bumps
-as point feeds 50 um apart, the drop reads 5.36% on VDD and 3.40% on VSS at
-the record FIFO at the east edge (`signoff/pending`, `runs/r06_first_signoff.rst`).
-The trial ECO and the late kit update are not started. Three mutants survive
-the testbench, none reachable by a test (`doc/verification.rst`).
+an RTL change, and a later RTL change needs a reason from a report, a review
+or a failing test. That run (r06) passed every check in both modes but the
+static IR drop. With the grid reworked (r07), the IR drop reads 1.27% on VDD
+and 1.15% on VSS, and every check that the layout can move passes again. No
+single whole `signoff` run has been made on the reworked layout yet, so the
+block is **not signed off**: `make signoff` is the next step. A trial of the
+late kit update (r08) replaced all 3,844 banned instances with setup at SS
+still at +72.1 ps; the ECO itself, its sign-off configuration and the
+hand-off views are not started. The locked limits plan 100,000 cells where
+the requirements estimate about 50,000 (`signoff/pending`). Three mutants
+survive the testbench, none reachable by a test (`doc/verification.rst`).
