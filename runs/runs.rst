@@ -80,3 +80,21 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (deck)
      - 8,405
+   * - r07 grid rework for IR drop
+     - a28af10
+     - sign-off (layout and timing checks)
+     - +84.6
+     - 0
+     - +5.8
+     - 0
+     - 0 (deck)
+     - 8,405
+   * - r08 trial ECO, updated kit
+     - 5b30e59
+     - ECO route
+     - +72.1 (flow's reading)
+     - 0
+     - +2.9 at FF (flow's reading)
+     - 0
+     - 0 (router)
+     - 8,867
