@@ -473,7 +473,11 @@ Outline
 
 The core area is the standard-cell area, with every flip-flop counted at its
 scan size, plus the macro outlines, divided by the 53% starting utilization,
-with a width of 1.5 times the height.
+with a width of 1.5 times the height. The die is the outline that chip
+integration reserves for the block, and it is 1.5 times as wide as it is tall
+too. Its north and south margins are 2.16 um (eight rows), and its east and
+west margins 3.24 um (60 sites), wider by half the difference between the
+die's width at that aspect and the core's.
 
 .. list-table::
    :header-rows: 1
@@ -486,8 +490,8 @@ with a width of 1.5 times the height.
      - 4,494.3 um2
    * - core (width x height)
      - 183.870 x 122.580 um
-   * - die, with a 2.16 um margin
-     - 188.190 x 126.900 um
+   * - die
+     - 190.350 x 126.900 um (24,155.4 um2, aspect 1.5000)
    * - starting utilization
      - 52.99%
 

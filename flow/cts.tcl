@@ -196,9 +196,11 @@ report_scenes $report tree
 # timing repair
 # Setup keeps 50 ps in hand for a later ECO, also while hold is repaired,
 # since hold buffers on shared input nets otherwise eat it. Hold is aimed
-# a few ps past the 8 ps of uncertainty in the constraints.
+# 10 ps past the 8 ps of uncertainty in the constraints, because extraction
+# after routing reads a few ps less than the estimate and the later kit
+# update's wire capacitance takes about 3 ps more at FF.
 set setup_margin 50
-set hold_margin 4
+set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before_hold [llength [$block getInsts]]

@@ -76,10 +76,16 @@ if {$core_height < $strip_height} {
   puts [format "floorplan: the FIFO strip needs a core %.2f um high, so the utilization falls to %.1f%%" \
     $strip_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }
-set margin $floorplan(core_margin)
+set margin_x $floorplan(core_margin_x)
+set margin_y $floorplan(core_margin_y)
+set die_aspect [expr {($core_width + 2 * $margin_x) / ($core_height + 2 * $margin_y)}]
+if {abs($die_aspect - $floorplan(die_aspect)) > 0.005 * $floorplan(die_aspect)} {
+  error [format "floorplan: the die's aspect is %.4f, not %.3f: set the east and west margins" \
+    $die_aspect $floorplan(die_aspect)]
+}
 initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $tracks_script
 
 set core [$block getCoreArea]
@@ -210,7 +216,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set_io_pin_constraint -region bottom:[expr {0.05 * $die_width}]-[expr {0.28 * $die_width}] -pin_names $west_scan -group -order
 set_io_pin_constraint -region bottom:[expr {$middle + 4}]-[expr {0.95 * $die_width}] -pin_names $east_scan -group -order
-place_pins -hor_layers $floorplan(pin_layer_h) -ver_layers $floorplan(pin_layer_v) -corner_avoidance [expr {$margin + $halo}]
+place_pins -hor_layers $floorplan(pin_layer_h) -ver_layers $floorplan(pin_layer_v) -corner_avoidance [expr {max($margin_x, $margin_y) + $halo}]
 
 # taps
 tapcell -distance $floorplan(tap_distance) -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -54,7 +54,7 @@ report_scenes $report global_route
 # because the router then stalls on the incremental routes. Fix the netlist
 # or the placement first in that case.
 set setup_margin 50
-set hold_margin 4
+set hold_margin 10
 if {[worst_slack -max -scene ss_func] > -100} {
   global_route -start_incremental
   repair_design

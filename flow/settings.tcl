@@ -20,9 +20,15 @@ set rc_script $platform/setRC.tcl
 # floorplan
 set floorplan(utilization) 0.53
 set floorplan(aspect) 1.5
-# The margin is a whole number of rows, sites and M4 tracks, so that macros
-# snapped in die coordinates sit on the site grid and on track.
-set floorplan(core_margin) 2.16
+# The die is the outline that chip integration reserves, 1.5 times as wide
+# as it is tall. The north and south margins are a whole number of rows and M4
+# tracks, the east and west margins a whole number of sites and M3 tracks, so
+# that macros snapped in die coordinates sit on the site grid and on track.
+# The east and west margins are wider by half the difference between the
+# die's width at that aspect and the core's.
+set floorplan(die_aspect) 1.5
+set floorplan(core_margin_y) 2.16
+set floorplan(core_margin_x) 3.24
 set floorplan(macro_grid) {0.054 0.048}
 set floorplan(halo) 2.0
 set floorplan(pin_channel) 5.0

@@ -11,6 +11,7 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
+DIE_ASPECT = (1.495, 1.505)
 HALO_UM = 2.0
 PIN_CHANNEL_UM = 5.0
 ROW_WIDTH_UM = 14.0
@@ -352,13 +353,18 @@ def check_settings(checks, settings):
                   f"settings: supply pins on {' '.join(supply)} lie within M8-M9")
 
 
-def check_floorplan(checks, design, masters, site_size, margin):
+def check_floorplan(checks, design, masters, site_size, margin_x, margin_y):
     units = design["units"]
     die = [value / units for value in design["die"]]
     rows = design["rows"]
     if not rows:
         raise ParseError("floorplan DEF has no rows")
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    checks.expect(DIE_ASPECT[0] <= die_width / die_height <= DIE_ASPECT[1],
+                  f"floorplan: die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f} "
+                  f"within {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     row_box = (min(row["x"] for row in rows) / units, min(row["y"] for row in rows) / units,
                max(row["x"] + row["count"] * row["step"] for row in rows) / units,
                max(row["y"] for row in rows) / units + site_size[1])
@@ -689,7 +695,8 @@ def main():
             missing = {entry["master"] for entry in design["components"].values()} - set(masters)
             if missing:
                 raise ParseError(f"no LEF for {' '.join(sorted(missing))}")
-        core = check_floorplan(checks, floorplan, masters, sites[site], float(settings["floorplan(core_margin)"]))
+        core = check_floorplan(checks, floorplan, masters, sites[site], float(settings["floorplan(core_margin_x)"]),
+                               float(settings["floorplan(core_margin_y)"]))
         check_macros(checks, placed, masters, sites[site], core)
         check_pins(checks, placed)
         check_supply(checks, placed)

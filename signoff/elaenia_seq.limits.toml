@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# set at twice the estimate of about 50,000 cells, as a ceiling on synthesis
 cells = 100000
 
 [limits]
@@ -69,3 +70,16 @@ load_ff = 10
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 15.5
+
+# outline at the starting utilization of 53% (core 183.870 x 122.580 um)
+[[goal]]
+figure = "die_area_um2"
+min = 23600
+max = 24200
+
+# outline 1.5 times as wide as it is tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505

@@ -4,9 +4,9 @@ BUSBITCHARS "[]" ;
 DESIGN elaenia_seq ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 180000 120000 ) ;
-ROW ROW_0 asap7sc7p5t 2160 2160 N DO 3200 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 3200 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 2160 2700 N DO 200 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 3240 2160 N DO 3200 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 3240 2430 FS DO 3200 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 3240 2700 N DO 200 BY 1 STEP 54 0 ;
 TRACKS Y 12 DO 2500 STEP 48 LAYER M4 ;
 COMPONENTS 16 ;
     - u_literal/u_bank0/u_macro fakeram_256x64 + FIXED ( 62154 72864 ) N + HALO 2000 2000 2000 2000 ;

@@ -42,5 +42,11 @@ sed 's/^TRACKS/TRAKS/' "$here/bad.def" > "$work/unparsed.def"
 expect_failure unparsed --floorplan "$here/bad.def" --placed "$work/unparsed.def"
 expect_line unparsed "unparsed statement TRAKS"
 
+# A die 1.48 times as wide as it is tall, with the rows moved along, breaks
+# only the outline's aspect.
+awk '/^DIEAREA/ { print "DIEAREA ( 0 0 ) ( 177600 120000 ) ;"; next } { print }' "$here/bad.def" > "$work/aspect.def"
+expect_failure aspect --floorplan "$work/aspect.def" --placed "$here/bad.def"
+expect_line aspect "FAIL  floorplan: die 177.600 x 120.000 um, aspect 1.4800 within 1.495 to 1.505"
+
 echo "layout_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
