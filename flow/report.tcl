@@ -51,7 +51,12 @@ foreach scene {ss_func ff_func} {
 close $channel
 
 # details
-tee -file $report -append {report_clock_latency}
+# Without a scene the latency report takes its minimum and maximum from
+# different corners, so each corner is reported on its own.
+foreach scene {ss_func ff_func} {
+  tee -file $report -append [list puts "clock latency $scene"]
+  tee -file $report -append [list report_clock_latency -scenes $scene]
+}
 tee -file $report -append {report_clock_skew -setup}
 tee -file $report -append {report_clock_skew -hold}
 foreach scene $scenes {
