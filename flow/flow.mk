@@ -106,3 +106,4 @@ check_flow_bad: $(RESULTS_DIR)/4_place.odb
 	FLOW_BAD_RUN='$(call pnr_run,"$$1","$$2")' FLOW_BAD_DB=$(RESULTS_DIR)/4_place.odb \
 	  sh $(ROOT_DIR)/tests/flow_bad/run.sh
 include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/ir_offsets.mk

@@ -80,11 +80,30 @@ set pitch $ir(bump_pitch)
 set half_pad [expr {$ir(pad_size) / 2.0}]
 set steps [expr {int(round($ir(pad_size) / $ir(feed_pitch)))}]
 
+# map shift
+# Chip integration need not centre the bump map on the block, so the map can
+# be moved by IR_SHIFT_X_UM and IR_SHIFT_Y_UM.
+set shifted 0
+foreach axis {X Y} {
+  set shift_um($axis) 0.0
+  if {[info exists ::env(IR_SHIFT_${axis}_UM)]} {
+    set shift_um($axis) $::env(IR_SHIFT_${axis}_UM)
+    if {![string is double -strict $shift_um($axis)]} {
+      error "ir estimate: IR_SHIFT_${axis}_UM is '$shift_um($axis)', not a number"
+    }
+    set shifted 1
+  }
+}
+
+file mkdir $::env(REPORTS_DIR)
 set report [open $::env(REPORTS_DIR)/ir_floorplan.rpt w]
 puts $report [format "logic_power_mw %.1f" [expr {1000 * $ir(logic_power)}]]
 puts $report [format "macro_power_mw %.1f" [expr {1000 * $ir(macro_power)}]]
 puts $report [format "bump_pitch_um %.1f" $pitch]
 puts $report [format "pad_size_um %.1f" $ir(pad_size)]
+if {$shifted} {
+  puts $report [format "bump_shift_um %.3f %.3f" $shift_um(X) $shift_um(Y)]
+}
 set failed 0
 foreach net [list $pdn(power_net) $pdn(ground_net)] shift {0.0 0.5} volts [list $ir(supply) 0.0] {
   set straps {}
@@ -103,8 +122,10 @@ foreach net [list $pdn(power_net) $pdn(ground_net)] shift {0.0 0.5} volts [list 
   set bumps 0
   set points 0
   set offset [expr {$shift * $pitch}]
-  set first_x [expr {$centre_x + $offset - floor(($centre_x + $offset + $half_pad) / $pitch) * $pitch}]
-  set first_y [expr {$centre_y + $offset - floor(($centre_y + $offset + $half_pad) / $pitch) * $pitch}]
+  set origin_x [expr {$centre_x + $offset + $shift_um(X)}]
+  set origin_y [expr {$centre_y + $offset + $shift_um(Y)}]
+  set first_x [expr {$origin_x - floor(($origin_x + $half_pad) / $pitch) * $pitch}]
+  set first_y [expr {$origin_y - floor(($origin_y + $half_pad) / $pitch) * $pitch}]
   for {set x $first_x} {$x - $half_pad < $die_width} {set x [expr {$x + $pitch}]} {
     for {set y $first_y} {$y - $half_pad < $die_height} {set y [expr {$y + $pitch}]} {
       set fed 0
