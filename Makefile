@@ -95,7 +95,8 @@ signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/elaenia_seq 2>&1 | tee $(SIGNOFF_DIR)/elaenia_seq.log || status=1; \
 	grep -qE '^SIGNOFF PASS ' $(SIGNOFF_DIR)/elaenia_seq.log || status=1; \
 	for check in check_layout check_layout_bad scan_shift reset_xcheck verify_bad; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST) || \
+	    { echo "own check $$check failed"; status=1; }; \
 	done; \
 	python3 scripts/check_targets.py --netlist $(FINAL_NETLIST) || status=1; \
 	sh tests/targets_bad/run.sh || status=1; \
