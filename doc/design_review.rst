@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by engineers outside it, who worked
 concrete cases through the requirements and the plan. A second reading of the
-plan added four cases (R1 to R4). Each finding below has its failing case, its
+plan added four cases (R1 to R4), and a reading of the closed layout added
+three more (L1 to L3). Each finding below has its failing case, its
 severity, the fix taken and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
 
@@ -132,3 +133,34 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
        pending at release completes normally (interface, South ports).
      - ``apb_reset`` (a write in the first cycle after ``apb_presetn``
        rises, read back)
+   * - L1
+     - The die of 188.190 x 126.900 um is 1.483 to 1, because the 2.16 um
+       margin was the same on every side of a 1.5:1 core. Chip integration
+       reserves the die, not the core, so the outline missed the
+       specification's aspect.
+     - moderate
+     - East and west margins of 3.24 um give a die of 190.350 x 126.900 um
+       (1.5000 to 1) with the core, its utilization and the macro places in
+       it unchanged. The floorplan stops on a die off the aspect, and the
+       layout check holds it (specification, Outline).
+     - run r11 (sign-off goals ``die_area_um2`` and ``die_aspect``, layout
+       check), and the layout check's bad-input test with a 1.48:1 die
+   * - L2
+     - The IR figures rested on one alignment of the chip's bump map, centred
+       on the die, and counted an east VDD bump column whose pad overlaps the
+       die edge. With four engines on the chip, the map can stand anywhere
+       over one bump pitch relative to the block.
+     - moderate
+     - The floorplan estimate was run with the map shifted over one pitch in
+       x and y (264 offsets). The worst case is 2.60% on VSS where three bump
+       columns feed it, so the grid holds every offset without change. The
+       integration notes state what the block needs from the bump map.
+     - run r10 (``make ir_offsets``), and the sign-off ``ir`` check of r11
+       for the centred map (1.32% VDD, 1.15% VSS)
+   * - L3
+     - The README's targets mixed figures of runs r01 to r08 made at five
+       commits, so no single build stood behind the table.
+     - minor
+     - Every row now gives the figure of one whole run from a clean build and
+       its commit, and earlier figures stay in the run records.
+     - run r11

@@ -539,14 +539,17 @@ on M9 in the east margin. The FIFO strip draws 18 mW from six macros in about
 grid is densest there and reaches the east edge.
 
 The static drop is held to 3% of the supply on each rail. The feed model is
-the chip's bump sites on M9: each rail's bumps stand 50 um apart on a map
-centred on the die, the two rails offset by 25 um, and each bump is a 16 um
-pad that feeds every strap of its net under it, modelled as points 2 um apart
-along those straps. The east VDD bump column's pad overlaps the die's east
-margin by 2 um, where the margin strap meets it. The integration notes state
-the same model. With the workload's power (96.6 mW, 30 mW of it in the
-macros) the drop reads 1.27% on VDD and 1.15% on VSS. The first grid, fed at
-one point a bump, read 5.36% and 3.40%.
+the chip's bump sites on M9: each rail's bumps stand 50 um apart, the two
+rails offset by 25 um, and each bump is a 16 um pad that feeds every strap of
+its net under it, modelled as points 2 um apart along those straps. With the
+map centred on the die, the east VDD bump column's pads cover the last 3.2 um
+of the die, where the margin strap meets them. With the workload's power
+(96.9 mW, 74.4 mW of it in the macros as estimated) the sign-off drop reads
+1.32% on VDD and 1.15% on VSS. The block is one of four engines, and the bump
+map need not be centred on it, so the grid is also held to the limit with the
+map shifted anywhere over one bump pitch. The floorplan estimate then reads at
+most 2.20% on VDD, where the east VDD column feeds nothing, and 2.60% on VSS,
+where only three columns feed it.
 
 Scan, clock tree and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,14 +565,6 @@ changing more than 3% of the instances.
 Integration notes
 ~~~~~~~~~~~~~~~~~
 
-* The west neighbour abuts the west edge and launches the step stream 400 ps
-  before the edge; the formatter on the east takes records and literals with
-  500 ps of output delay.
-* The formatter must take literal words independently of records and must
-  hold up to 65,536 bytes of literals ahead of their record.
-* The chip's bumps for VDD and VSS are assumed on M9 at a 50 um pitch for
-  each rail, on a map centred on the block with the rails offset by 25 um,
-  each a 16 um pad. The east VDD column's pads overlap the block's east
-  margin, so a neighbour that abuts the east edge keeps its M9 0.6 um clear
-  of the edge.
-* Both clocks must run while their resets are asserted.
+The outline, pins, port budgets, clock insertion delays, resets, scan chains,
+bump map and hand-off views that chip integration needs are given in the
+Elaenia-SEQ integration notes.

@@ -98,3 +98,30 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (router)
      - 8,867
+   * - r09 1.5:1 die, hold target 10 ps
+     - bd37e01
+     - GDS
+     - +62.9 (flow's reading)
+     - 0
+     - +7.6 at FF (flow's reading)
+     - 0
+     - 0 (router)
+     - 8,494
+   * - r10 IR drop with the bump map shifted
+     - e2f8501 layout
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r11 whole sign-off, frozen design, clean build
+     - bd37e01
+     - sign-off, SIGNOFF PASS
+     - +78.3
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0 (deck)
+     - 8,494

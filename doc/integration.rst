@@ -1,0 +1,309 @@
+Elaenia-SEQ integration notes
+=============================
+
+Elaenia-SEQ (``elaenia_seq``) is delivered as one flat hardened block on
+ASAP7, closed at 1.0 GHz at the SS corner (0.63 V, 100 C). The match finder
+abuts its west edge and sends the step stream, the output formatter on its east
+edge takes records and literals, and APB, clocks, resets and scan enter from
+the south. Function, ports and registers are given in the specification and
+the interface document. Sizes and pins below are read from the routed frozen
+layout, and the ECO under the late kit update keeps die, core, pins and macros
+as they are.
+
+Outline
+-------
+
+The origin is the lower left corner of the die. Everything below assumes the
+block placed in its own orientation (R0).
+
+.. csv-table::
+   :header: item, value
+
+   die, "(0, 0) to (190.350, 126.900) um, 24,155.4 um2, aspect 1.5000"
+   core, "(3.240, 2.160) to (187.110, 124.740) um, 183.870 x 122.580 um"
+   margins, "2.16 um north and south (eight rows of 0.27 um), 3.24 um east and west (60 sites of 0.054 um)"
+   layers, "signals on M1 to M7, supplies on M8 and M9"
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so chip
+routes pass around the block and reach it only at its pins.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape that touches the die edge. No pin
+is on the north edge.
+
+.. csv-table::
+   :header: edge, layer, ports, span (um)
+
+   west, M4, ``in_*`` (661 pins), y = 5.580 to 121.356
+   east, M4, ``rec_*`` (222 pins), y = 11.916 to 72.972
+   east, M4, ``lit_*`` (135 pins), y = 89.196 to 109.740
+   south, M5, "``scan_in``, ``scan_out`` 0 to 13", x = 50.700 to 53.292
+   south, M5, "``apb_*`` (83 pins, ``apb_pclk`` at 88.044, ``apb_presetn`` at 83.340)", x = 57.132 to 93.132
+   south, M5, "``clk``, ``rst_n``", x = 96.108 and 98.124
+   south, M5, "``scan_en``, then ``scan_in``, ``scan_out`` 14 to 28", x = 115.980 to 118.860
+
+The west pins are ordered by lane, lane 0 in the north. Each lane's band
+holds 40 pins at a 0.096 um pitch, from north to south ``in_prop_length``
+bits 16 *i* + 15 to 16 *i*, ``in_raw`` bits 8 *i* + 7 to 8 *i* and
+``in_prop_offset`` bits 16 *i* + 15 to 16 *i*. The 21 control pins sit
+between lanes 7 and 8, from y = 65.100 to 67.020 um in the order
+``in_valid``, ``in_ready``, ``in_prop_valid``, ``in_prop_first`` and
+``in_prop_block_bytes`` bits 0 to 16 northward.
+
+.. csv-table:: West pin bands, y of the lowest and highest pin (um)
+   :header: lane, band, lane, band
+
+   0, 117.612 to 121.356, 8, 54.828 to 58.572
+   1, 110.412 to 114.156, 9, 48.876 to 52.620
+   2, 103.116 to 106.860, 10, 41.676 to 45.420
+   3, 95.916 to 99.660, 11, 34.380 to 38.124
+   4, 90.156 to 93.900, 12, 27.180 to 30.924
+   5, 84.876 to 88.620, 13, 19.980 to 23.724
+   6, 77.676 to 81.420, 14, 12.780 to 16.524
+   7, 70.476 to 74.220, 15, 5.580 to 9.324
+
+The east and south pins follow the logic behind them and have no regular
+order. Their exact places are in the abstract.
+
+Abutment and keep-out
+~~~~~~~~~~~~~~~~~~~~~
+
+The M8 supply straps run the full width of the die and end on the west and
+east edges, VDD centred at y = 5.86 + 5.4 *k* um and VSS at 3.16 + 5.4 *k* um,
+1.6 um wide. A neighbour that abuts either edge must continue them on the same
+nets or keep its own M8 clear of the edge by the wide-metal spacing.
+
+A VDD strap on M9 runs in the east margin at x = 189.15 um, 1.6 um wide, so it
+ends 0.4 um from the east edge. A neighbour that abuts the east edge must keep
+its M9 0.6 um clear of the edge, because wide M9 needs 1 um of spacing. The
+north and south edges need no keep-out beyond the abstract.
+
+Macros
+~~~~~~
+
+The ten memory macros lie inside the core and have no pin on the block's
+edge. Each keeps a 2 um halo. Places are lower left corners in um.
+
+.. csv-table::
+   :header: instance, cell, orientation, place
+
+   ``u_literal.u_bank0.u_macro``, fakeram_256x64, MY, "(63.234, 80.736)"
+   ``u_literal.u_bank1.u_macro``, fakeram_256x64, MY, "(63.234, 34.704)"
+   ``u_literal.u_bank2.u_macro``, fakeram_256x64, R0, "(98.496, 80.736)"
+   ``u_literal.u_bank3.u_macro``, fakeram_256x64, R0, "(98.496, 34.704)"
+   ``u_outfifo.u_lit_lo.u_macro``, fakeregfile_128x64, R0, "(163.350, 89.136)"
+   ``u_outfifo.u_lit_hi.u_macro``, fakeregfile_128x64, R0, "(176.742, 89.136)"
+   ``u_outfifo.u_rec0.u_macro``, fakeregfile_128x64, R0, "(163.350, 51.504)"
+   ``u_outfifo.u_rec1.u_macro``, fakeregfile_128x64, R0, "(176.742, 51.504)"
+   ``u_outfifo.u_rec2.u_macro``, fakeregfile_128x64, R0, "(163.350, 13.872)"
+   ``u_outfifo.u_rec3.u_macro``, fakeregfile_128x64, R0, "(176.742, 13.872)"
+
+Port budgets
+------------
+
+Every port delay counts from the clock edge as it reaches the block's
+registers on average, the mean register arrival given under Clocks. The
+neighbours' port registers must be clocked at that arrival, and one clocked
+away from it must cover the difference in its own paths. The minimum delays
+are zero on every port, so a neighbour's data must not change at a pin before
+the edge has reached the block's registers.
+
+.. csv-table::
+   :header: clock, ports, "input delay max, min (ps)", "output delay max, min (ps)"
+
+   ``clk``, "``in_valid``, ``in_raw``, ``in_prop_*``", "400, 0",
+   ``clk``, ``in_ready``, , "500, 0"
+   ``clk``, "``rec_ready``, ``lit_ready``", "400, 0",
+   ``clk``, "``rec_*``, ``lit_*`` outputs", , "500, 0"
+   ``clk``, "``scan_in``, ``scan_out`` 0 to 27", "400, 0", "500, 0"
+   ``apb_pclk``, "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", "4,000, 0",
+   ``apb_pclk``, "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", , "4,000, 0"
+   ``apb_pclk``, "``scan_in``, ``scan_out`` 28", "400, 0", "500, 0"
+
+The match finder must therefore present a step at the west pins within
+400 ps of that edge and take ``in_ready`` with 500 ps to its own register. The
+formatter has the same budgets on the east side. An APB master has 4 ns each
+way. In shift mode every port has 2,000 ps each way, against the same
+mean arrivals.
+
+Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output
+with a 10 fF load, except ``in_ready`` with 4 fF. A neighbour must drive no
+weaker and load no more, its wire included. The hand-off timing models are
+written without the driving cell, so the top's own drivers time the inputs.
+
+In functional mode the two resets have no budget. They are asynchronous, each
+counts from a zero input delay on its own clock, and the block bounds the path
+to the first synchronizer stage to 1,000 ps with no hold check.
+
+Neighbours
+~~~~~~~~~~
+
+The formatter must take literal words without waiting for a record
+(``lit_ready`` never depends on ``rec_valid``) and must hold a whole block of
+literals, 65,536 bytes, ahead of the record that counts them (interface, East
+ports). The formatter is reset with ``rst_n`` and discards the partial block.
+After a core reset the window restarts and the first PROP_DELAY steps are
+lead-in, so the match finder must start a fresh stream (specification, Core
+reset alone).
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``apb_pclk`` at 100 MHz, asynchronous to each
+other. Both carry 30 ps of setup and 8 ps of hold uncertainty. Every crossing
+inside the block goes through a two-flop synchronizer or a held word under a
+synchronized handshake, bounded to 1,000 ps. The memory macros' clock pins
+hang on the register tree, so they take part in the figures below.
+
+.. csv-table::
+   :header: clock, corner, min latency (ps), max latency (ps), skew (ps), mean register arrival (ps)
+
+   ``clk``, SS, 218.6, 283.8, 65.2, 253.1
+   ``clk``, FF, 131.3, 168.4, 37.1, 149.4
+   ``apb_pclk``, SS, 63.5, 76.2, 12.7, 69.8
+   ``apb_pclk``, FF, 37.0, 44.7, 7.7, 40.8
+
+Latency runs from the clock pin to the register and macro clock pins, the
+minimum with the 5% early derate and the maximum with the 5% late one, so the
+skew holds the derate spread too. The top's clock tree must clock the
+neighbours' port registers at the arrival on the block's clock pin plus its
+mean register arrival. The figures are the flow's readings on the routed
+frozen layout, and the ECO layout's will replace them. The mean arrivals,
+the SS maximum and the FF minimum are those of the final timing report
+(``build/pnr/reports/7_final_timing.rpt``). That report's latency summary
+takes its minimum from FF and its maximum from SS, so the other figures were
+read from the same database and parasitics with one corner loaded.
+
+In shift mode both clocks run at 5 ns, in phase, from the tester. The clock
+gates pass the clock while ``scan_en`` is high, and the tree reads the same
+latency and skew as in functional mode at both corners.
+
+Resets
+------
+
+``rst_n`` (core) and ``apb_presetn`` (APB) are active low and asynchronous to
+both clocks. Each passes a two-flop synchronizer on its own clock
+(``u_core_reset_sync`` on ``clk``, ``u_apb_reset_sync`` on ``apb_pclk``) and
+then acts synchronously, because the scan flip-flop has no reset pin.
+Assertion and release both reach the synchronizer output at the second rising
+edge and take effect at the third. Each clock must therefore run while its
+reset is asserted, and after power-up each reset must stay asserted until its
+clock has given at least three rising edges. Either reset can be applied alone
+(specification, Resets).
+
+Scan
+----
+
+Every flip-flop is an ``SDFHx1``, stitched into 29 chains by location. Chain
+*i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is
+driven by a buffer. ``scan_en`` is 0 in functional operation and 1 for shift,
+and it is also the test enable of every clock gate.
+
+.. csv-table::
+   :header: chains, clock, flops, shifted data at ``scan_out``
+
+   "0, 2, 5, 7, 10, 12, 15, 17, 20, 22, 25", ``clk``, 440 each, true
+   the other 17 of 0 to 27, ``clk``, 441 each, inverted
+   28, ``apb_pclk``, 77, inverted
+
+``SDFHx1`` has only a QN output, so each stage inverts the shifted data. A
+chain of *n* flops returns the bit shifted in *n* clocks earlier, inverted when
+*n* is odd. The 12,414 flip-flops split into 12,337 on ``clk`` and 77 on
+``apb_pclk``. No chain mixes the two clocks or ends on a synchronizer's first
+stage.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Its supply pins are the M9 straps,
+vertical, 1.6 um wide at a 5.4 um pitch for each net (VDD from x = 6.94 to
+185.14 um, VSS from 4.24 to 182.44 um), and the M8 straps described under
+Abutment and keep-out. The east margin strap is part of the VDD net but not
+of its pin. In the workload the block draws 96.9 mW at TT, 74.4 mW of it in
+the macros by their typical views (sign-off run r11), so the figure is an
+estimate.
+
+The grid is designed for the chip's bumps on M9. Each rail has a bump every
+50 um in x and y, the VSS map is offset from the VDD map by 25 um in both
+directions, and each bump is a 16 um square pad that feeds every strap of its
+net under it. Centred on the die, the map puts a VDD bump at (95.175, 63.45)
+um, and 12 VDD and 8 VSS bumps feed the block. The pads of the east VDD column
+lie mostly beyond the die and feed the east margin strap. The chip's bump map
+must give each rail this pitch and pad size or better, and a pad that overlaps
+the block's edge must connect to the straps under it. The map need not be
+centred on the block.
+
+.. csv-table::
+   :header: bump map, VDD drop, VSS drop, source
+
+   "centred on the die", "1.32% (9.2 mV)", "1.15% (8.1 mV)", "sign-off, run r11"
+   "centred on the die", "1.59% (10.0 mV)", "1.36% (8.6 mV)", "floorplan estimate, run r10"
+   "worst VDD offset, (2, 31.5) um, 6 VDD bumps", "2.20% (13.8 mV)", "", "floorplan estimate, run r10"
+   "worst VSS offset, (21.7, 6.7) um, 6 VSS bumps", "", "2.60% (16.4 mV)", "floorplan estimate, run r10"
+
+The limit is 3% of 0.63 V on each rail. The sign-off figure is the static drop
+with the workload's power and the bump pads of the centred map as sources. The
+floorplan estimate spreads the logic's 66.6 mW evenly over the rows and puts
+3 mW in each macro, and reads about 0.3 points above sign-off. The offset rows
+come from that estimate repeated with the map moved over one pitch (264 maps,
+``make ir_offsets``), with the windows in which a rail loses a bump column or
+row sampled more finely. The worst case leaves 0.4 points to the limit.
+
+Kit update
+----------
+
+The block is delivered under the late ASAP7 release, which an ECO applies to
+the frozen routed database. The release bans, by the function in the Liberty
+files, every SLVT flip-flop, latch and clock gate, and every combinational
+cell whose output falls with each of five or more inputs (AOI and OAI cells
+such as AOI221 and OAI33, and NAND or NOR of five or more inputs). It also
+raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The ECO
+rebuilds each banned instance from allowed cells of the same function (an
+SLVT flip-flop takes its LVT twin), reroutes the nets it touched and repairs
+only what the release breaks. Every hand-off view is written from the ECO
+database with the updated kit.
+
+The memory macros have a typical Liberty view only. It serves every corner
+with a 10% derate in place of 5%, so any figure of the SS and FF views that
+rests on a macro arc is an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff``. The names take the
+design name and the corner, and are not final until the ECO has run.
+
+.. csv-table::
+   :header: file, content
+
+   ``elaenia_seq.lef``, "abstract with the pins, and every layer in use blocked over the outline"
+   ``elaenia_seq.gds``, layout
+   ``elaenia_seq.v``, "netlist, without fill, tap and decap cells"
+   ``elaenia_seq_pg.v``, netlist with supply connections
+   ``elaenia_seq_<corner>.lib``, "timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)"
+   ``elaenia_seq_<corner>.spef``, "parasitics, the same for every corner, since the kit has one set of extraction rules"
+   ``elaenia_seq_func.sdc``, functional constraints
+   ``elaenia_seq_shift.sdc``, shift constraints
+   ``elaenia_seq_view.sdc``, "functional constraints without set_driving_cell, from which the models are written"
+   ``summary.txt``, check of the views
+
+The abstract and the three timing models are also kept under ``views/`` with
+the ECO that they describe.
+
+Open items
+----------
+
+* Clock latency, skew and mean register arrival of the ECO layout, at SS and
+  FF, replace the frozen layout's figures under Clocks.
+* The hand-off views have not been written yet.
+* Sign-off static drop on the ECO layout with the centred bump map, and a
+  whole sign-off run of that layout.
+* Scan capture is neither timed nor simulated. ``scan_en`` is held constant
+  in each mode, so its change between shift and capture has no timing.
+* The hand-off constraints take the mean arrival from the sign-off command's
+  Tcl procedure ``at_mean_arrival``. A top flow without it needs the budgets
+  restated against the clock pins and the latencies above.
+* The chip's bump pitch, pad size and pads over the block's edge are to be
+  confirmed against the chip's bump map.

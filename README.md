@@ -16,27 +16,34 @@ stand in two columns in the middle, the FIFO macros at the east edge, and the
 step pins along the west edge.
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the design review is `doc/design_review.rst`.
+`doc/interface.rst`, the design review is `doc/design_review.rst`, and what
+chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+Every figure below is from the whole sign-off run r11 (`make signoff` on a
+fresh clone of commit bd37e01 with an empty build folder, SIGNOFF PASS) or
+from the project's own checks in that run, except the IR study, which is its
+own run (r10) on the same power grid. Earlier figures are kept in `runs/`.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| throughput (workload) | 15.5 bytes per cycle or more | 15.96 | testbench `workload`, 099e7a2 |
-| latency | 14 cycles (with the specification's condition) | 14 worst in the workload; held on every step of eleven runs | r06, b1e820b |
-| size | about 50,000 cells | 49,572 cells, 12,414 flops (SLOTS = 4) | r01, 9d6d498 |
-| SLVT share | at most 35% of cells | 10.4% synthesized, 6.1% routed | r01, 9d6d498; r06, b1e820b |
-| starting utilization | 53% | 52.99% (core 183.870 x 122.580 um) | r02, 7229c4f |
-| placed setup at SS | WNS -50 ps or better | -2.9 ps (TNS -2.9 ps), ideal clocks | r03, 7229c4f |
-| scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops | r03, 7229c4f |
-| static IR drop, floorplan estimate | 3% per rail | 2.22% VDD, 1.91% VSS (40 mW of logic assumed) | r02, 7229c4f |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | sign-off coverage, 099e7a2 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 21 (one equivalent) | sign-off mutants, 22a5fff |
-| setup at SS, hold at SS and FF, routed, both modes | met | setup +84.6 ps, hold +5.8 ps, TNS 0 | r07, a28af10 |
-| DRC, LVS | no error beyond a stock block's | both pass | r07, a28af10 |
-| static IR drop, chip bump feeds | 3% per rail | 1.27% VDD, 1.15% VSS (5.36% and 3.40% with the first grid, r06) | r07, a28af10 |
-| trial ECO, late kit update | no banned instance, at most 3% other changes | 3,844 replaced, 0 other; setup at SS +72.1 ps after | r08, 5b30e59 |
-| outline | | die 188.190 x 126.900 um, core 183.870 x 122.580 um | r02, 7229c4f |
+| throughput (workload) | 15.5 bytes per cycle or more | 15.96 | r11 |
+| latency | 14 cycles (with the specification's condition) | 14 | r11 |
+| size | about 50,000 cells | 49,572 cells, 12,414 flops (SLOTS = 4) | r11 |
+| outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | r11 |
+| starting utilization | 53% | 52.99% | r11 |
+| setup, both modes, SS/TT/FF | met | +78.3 ps (func, SS) | r11 |
+| hold, both modes, SS/TT/FF | met | +7.1 ps (func and shift, FF) | r11 |
+| clock skew at port registers | 50 ps (clk) | 8.1 ps at SS | r11 |
+| SLVT share | at most 35% of cells | 5.7% | r11 |
+| scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | r11 |
+| static IR drop, chip bump feeds | 3% per rail | 1.32% VDD, 1.15% VSS | r11 |
+| static IR drop, bump map shifted over one pitch | 3% per rail | at most 2.20% VDD, 2.60% VSS (floorplan estimate) | r10 |
+| power (workload, TT) | | 96.9 mW (74.4 mW in the macros, an estimate) | r11 |
+| DRC, LVS | no error beyond a stock block's | 0 violations; 0 shorts, 0 opens | r11 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | r11 |
+| mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control (one more proved equivalent) | r11 |
 
 ## Building
 
@@ -48,6 +55,9 @@ The specification is `doc/specification.rst`, the ports and registers are in
 | `make equivalence` | equivalence of the last netlist of the flow with the RTL |
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make check_layout` | the placed design held to the floorplan and scan targets |
+| `make final` | clock tree, routing, extraction, GDS and the layout picture |
+| `make ir_offsets` | the floorplan IR estimate with the bump map shifted over one pitch |
+| `make signoff` | the whole flow, the sign-off command with every check, and the own checks; exits 0 only on SIGNOFF PASS with every own check passing |
 
 `make ci` runs the model tests, `signoff run signoff/elaenia_seq.toml --only
 lock,design,bench,mutants`, the flow through global placement (which fails on
@@ -68,15 +78,10 @@ Python 3 with pytest runs the model tests.
 
 ## Status
 
-The RTL is frozen: the first whole sign-off run found nothing that calls for
-an RTL change, and a later RTL change needs a reason from a report, a review
-or a failing test. That run (r06) passed every check in both modes but the
-static IR drop. With the grid reworked (r07), the IR drop reads 1.27% on VDD
-and 1.15% on VSS, and every check that the layout can move passes again. No
-single whole `signoff` run has been made on the reworked layout yet, so the
-block is **not signed off**: `make signoff` is the next step. A trial of the
-late kit update (r08) replaced all 3,844 banned instances with setup at SS
-still at +72.1 ps; the ECO itself, its sign-off configuration and the
-hand-off views are not started. The locked limits plan 100,000 cells where
-the requirements estimate about 50,000 (`signoff/pending`). Three mutants
-survive the testbench, none reachable by a test (`doc/verification.rst`).
+The frozen design is signed off: run r11 rebuilt it from a clean checkout of
+bd37e01 and gave SIGNOFF PASS for `elaenia_seq` in both modes, with every own
+check passing. The RTL is frozen (RTL of 9d6d498), and a later RTL change
+needs a reason from a report, a review or a failing test. The late kit update,
+its ECO and the hand-off views are in progress and not signed off. Three
+mutants survive the testbench, none reachable by a test
+(`doc/verification.rst`).
