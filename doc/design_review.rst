@@ -80,7 +80,7 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - serious
      - The frozen flow repairs to about 50 ps of setup margin at SS, and a
        trial ECO on a copy of the first closed database measures the margin.
-     - the trial ECO run (``make eco_trial``, record r08: setup at SS +70.5 ps
+     - the trial ECO run (record r08, now ``make eco``: setup at SS +70.5 ps
        before, +59.7 ps under the updated kit, +72.1 ps after replacing the
        3,844 banned instances, no other instance changed)
    * - 8
