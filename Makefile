@@ -31,7 +31,8 @@ all: synth
 
 -include flow/flow.mk
 -include flow/verify.mk
--include eco/trial.mk
+-include eco/eco.mk
+-include eco/handoff.mk
 
 # flow/flow.mk may name a later netlist for the equivalence check.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -83,22 +84,41 @@ ci-signoff:
 	$(call signoff_run,--only $(CI_CHECKS),$(SIGNOFF_DIR)/ci)
 
 # sign-off
-# The whole flow to GDS, then the sign-off command with every check in both
-# modes, then the project's own checks of the targets that it does not
-# measure. Every part runs even when an earlier one fails, and the exit is
-# zero only when the verdict is SIGNOFF PASS and every own check passes.
+# The frozen design is built to GDS and signed off, then the late kit update,
+# the ECO and the hand-off views are built from it and the ECO is signed off
+# under the updated kit, then the project's own checks run on both layouts.
+# Every part runs even when an earlier one fails, and the exit is zero only
+# when both verdicts are SIGNOFF PASS and every own check passes.
 FINAL_NETLIST = $(RESULTS_DIR)/6_route.v
+ECO_SIGNOFF_CONFIG = signoff/elaenia_seq_eco.toml
+ECO_NETLIST = $(BUILD_DIR)/eco/eco.v
+
+define signoff_whole
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(2) 2>&1 | tee $(SIGNOFF_DIR)/$(2).log || status=1; \
+	grep -qE '^SIGNOFF PASS ' $(SIGNOFF_DIR)/$(2).log || { echo "sign-off of $(2) did not pass"; status=1; }
+endef
+
+define own_check
+	$(MAKE) --no-print-directory $(1) || { echo "own check $(1) failed"; status=1; }
+endef
 
 signoff: final
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/elaenia_seq 2>&1 | tee $(SIGNOFF_DIR)/elaenia_seq.log || status=1; \
-	grep -qE '^SIGNOFF PASS ' $(SIGNOFF_DIR)/elaenia_seq.log || status=1; \
-	for check in check_layout check_layout_bad scan_shift reset_xcheck verify_bad; do \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST) || \
-	    { echo "own check $$check failed"; status=1; }; \
+	$(call signoff_whole,$(SIGNOFF_CONFIG),elaenia_seq); \
+	$(MAKE) --no-print-directory eco handoff || { echo "the ECO or the hand-off views failed"; status=1; }; \
+	$(call signoff_whole,$(ECO_SIGNOFF_CONFIG),elaenia_seq_eco); \
+	for check in check_layout check_layout_bad verify_bad ir_offsets ir_offsets_bad; do \
+	  $(call own_check,$$check); \
 	done; \
-	python3 scripts/check_targets.py --netlist $(FINAL_NETLIST) || status=1; \
+	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)); \
+	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(ECO_NETLIST) XCHECK_NETLIST=$(ECO_NETLIST) VERIFY_DIR=$(BUILD_DIR)/verify_eco); \
+	for check in check_eco check_eco_bad kit_update_bad check_views_bad; do \
+	  $(call own_check,$$check); \
+	done; \
+	for netlist in $(FINAL_NETLIST) $(ECO_NETLIST); do \
+	  python3 scripts/check_targets.py --netlist $$netlist || status=1; \
+	done; \
 	sh tests/targets_bad/run.sh || status=1; \
 	exit $$status
 
@@ -118,6 +138,7 @@ define ci_flow_steps
 	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
 	$(call ci_step,place,$(MAKE) --no-print-directory place)
 	$(call ci_step,layout,$(MAKE) --no-print-directory check_layout check_layout_bad check_flow_bad)
+	$(call ci_step,checks_bad,$(MAKE) --no-print-directory ir_offsets_bad check_eco_bad check_views_bad kit_update_bad)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	$(call ci_step,early,$(MAKE) --no-print-directory early)
 	@echo "ci: every step passed"
