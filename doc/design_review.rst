@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by engineers outside it, who worked
 concrete cases through the requirements and the plan. A second reading of the
 plan added four cases (R1 to R4), and a reading of the closed layout added
-three more (L1 to L3). Each finding below has its failing case, its
+three more (L1 to L3), and a reading of the trial ECO one (E1). Each finding below has its failing case, its
 severity, the fix taken and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
 
@@ -164,3 +164,16 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - Every row now gives the figure of one whole run from a clean build and
        its commit, and earlier figures stay in the run records.
      - run r11
+   * - E1
+     - The trial ECO read the kit update's ban by cell name. A2O1A1O1Ixp25 is
+       an AND-OR-INVERT gate with five inputs, but its name has no AOI, so it
+       stayed allowed and would have been taped out against the release.
+     - serious
+     - The kit update decides the ban from each cell's Liberty function: a
+       cell whose output falls with every input it depends on, with five or
+       more inputs, is banned whatever its name. The conservative reading
+       also bans NAND5 and NOR5. Every banned cell is listed with its rule
+       (``eco/README.rst``).
+     - the kit update's bad-input test (an AOI221 under another name is
+       still banned), ``make eco`` (4,051 banned instances replaced, 3 of
+       them A2O1A1O1Ixp25) and the ECO target check (no banned instance left)

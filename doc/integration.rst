@@ -160,21 +160,19 @@ hang on the register tree, so they take part in the figures below.
 .. csv-table::
    :header: clock, corner, min latency (ps), max latency (ps), skew (ps), mean register arrival (ps)
 
-   ``clk``, SS, 218.6, 283.8, 65.2, 253.1
-   ``clk``, FF, 131.3, 168.4, 37.1, 149.4
-   ``apb_pclk``, SS, 63.5, 76.2, 12.7, 69.8
-   ``apb_pclk``, FF, 37.0, 44.7, 7.7, 40.8
+   ``clk``, SS, 221.6, 287.9, 66.3, 256.7
+   ``clk``, FF, 132.9, 170.7, 37.7, 151.3
+   ``apb_pclk``, SS, 64.1, 76.9, 12.8, 70.4
+   ``apb_pclk``, FF, 37.2, 45.0, 7.8, 41.1
 
 Latency runs from the clock pin to the register and macro clock pins, the
 minimum with the 5% early derate and the maximum with the 5% late one, so the
 skew holds the derate spread too. The top's clock tree must clock the
 neighbours' port registers at the arrival on the block's clock pin plus its
-mean register arrival. The figures are the flow's readings on the routed
-frozen layout, and the ECO layout's will replace them. The mean arrivals,
-the SS maximum and the FF minimum are those of the final timing report
-(``build/pnr/reports/7_final_timing.rpt``). That report's latency summary
-takes its minimum from FF and its maximum from SS, so the other figures were
-read from the same database and parasitics with one corner loaded.
+mean register arrival. The figures are the flow's final report on the ECO
+layout under the updated kit, one corner at a time
+(``build/eco/eco_read/7_final_timing.rpt``, run r12). The sign-off command
+read the same mean arrivals to within 1 ps.
 
 In shift mode both clocks run at 5 ns, in phase, from the tester. The clock
 gates pass the clock while ``scan_en`` is high, and the tree reads the same
@@ -272,8 +270,8 @@ rests on a macro arc is an estimate.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff``. The names take the
-design name and the corner, and are not final until the ECO has run.
+``make handoff`` writes the views into ``build/handoff`` from the ECO
+database under the updated kit.
 
 .. csv-table::
    :header: file, content
@@ -295,11 +293,6 @@ the ECO that they describe.
 Open items
 ----------
 
-* Clock latency, skew and mean register arrival of the ECO layout, at SS and
-  FF, replace the frozen layout's figures under Clocks.
-* The hand-off views have not been written yet.
-* Sign-off static drop on the ECO layout with the centred bump map, and a
-  whole sign-off run of that layout.
 * Scan capture is neither timed nor simulated. ``scan_en`` is held constant
   in each mode, so its change between shift and capture has no timing.
 * The hand-off constraints take the mean arrival from the sign-off command's
@@ -307,3 +300,7 @@ Open items
   restated against the clock pins and the latencies above.
 * The chip's bump pitch, pad size and pads over the block's edge are to be
   confirmed against the chip's bump map.
+* The memory macros have typical views only, so power, IR drop and every
+  figure of a path through a macro are estimates.
+* The abstract has not been used at a top level, and no DRC or LVS was run
+  on it.

@@ -98,3 +98,15 @@ Known weaknesses
   gates' test enable and timing are not simulated.
 * The four-state reset check covers both resets asserted together with idle
   inputs, not each reset alone.
+* The ECO is held to its targets by name: the target check recognises
+  replacement cells by the ``eco_`` prefix that the ECO gives them, and it
+  compares instances, pins and outline, not nets or wires. Sign-off's
+  ``frozen`` and ``equiv`` checks cover the connections.
+* The kit update is tested on the installed kit's own Liberty files and on
+  the cases of its bad-input test. A cell whose function the parser cannot
+  read stops the update, so a new cell family would need the parser extended.
+* The IR study with the bump map shifted uses the floorplan estimate, with the
+  logic's power spread evenly, and samples offsets 2.5 um apart in x and 5 um
+  in y with the critical windows refined. It reads about 0.3 points above
+  sign-off at the centred map, and sign-off's own drop check was run only
+  with the centred map.

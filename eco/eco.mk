@@ -80,3 +80,15 @@ $(ECO_DIR)/eco_report.rpt: $(ECO_DIR)/eco_summary.rpt $(ECO_DIR)/frozen_read/7_f
 	  head -5 $(ECO_DIR)/frozen_read/7_final_timing.rpt; echo; \
 	  echo "timing (ps) by the flow's final report with the updated kit, ECO layout"; \
 	  head -5 $(ECO_DIR)/eco_read/7_final_timing.rpt; } > $@
+
+# layout picture
+$(ECO_STAMP_DIR)/picture: $(ECO_DIR)/eco.def FORCE
+	$(call stamp,md5sum $< $(FLOW_DIR)/picture.tcl)
+
+$(ECO_DIR)/eco.png: $(ECO_STAMP_DIR)/picture
+	PICTURE_DEF=$(ECO_DIR)/eco.def PICTURE=$@ PLATFORM_DIR=$(ECO_KIT) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	@test -s $@
+
+eco_picture: $(ECO_DIR)/eco.png
+.PHONY: eco_picture

@@ -125,3 +125,21 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (deck)
      - 8,494
+   * - r12 ECO under the late kit release
+     - b6587f4
+     - ECO route (flow's reading)
+     - +60.0
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0 (router)
+     - 8,888
+   * - r13 whole sign-off, frozen and ECO, clean build (release 1.0)
+     - b6587f4
+     - sign-off, SIGNOFF PASS for both
+     - +78.3 frozen, +76.1 ECO
+     - 0
+     - +7.1 frozen, +7.8 ECO, at FF
+     - 0
+     - 0 (deck)
+     - 8,494 frozen, 8,796 ECO

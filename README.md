@@ -10,10 +10,10 @@ one flat hardened block on ASAP7 with ten SRAM macros, closed at the SS corner
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout that `make final` draws
-(`build/pnr/reports/6_route.png`), scaled to 400 pixels wide: the window banks
-stand in two columns in the middle, the FIFO macros at the east edge, and the
-step pins along the west edge.
+The picture is the routed ECO layout under the late kit release that `make
+eco_picture` draws (`build/eco/eco.png`), scaled to 400 pixels wide: the
+window banks stand in two columns in the middle, the FIFO macros at the east
+edge, and the step pins along the west edge.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
@@ -21,29 +21,33 @@ chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below is from the whole sign-off run r11 (`make signoff` on a
-fresh clone of commit bd37e01 with an empty build folder, SIGNOFF PASS) or
-from the project's own checks in that run, except the IR study, which is its
-own run (r10) on the same power grid. Earlier figures are kept in `runs/`.
+Every figure below is from run r13: `make signoff` on a fresh clone of commit
+b6587f4 with an empty build folder, which gave SIGNOFF PASS for the frozen
+design (`elaenia_seq`, installed kit) and for the ECO (`elaenia_seq_eco`,
+updated kit) with every own check passing. Earlier figures are kept in
+`runs/`.
 
-| target | limit | measured | run |
+| target | limit | frozen | ECO, updated kit |
 |---|---|---|---|
-| throughput (workload) | 15.5 bytes per cycle or more | 15.96 | r11 |
-| latency | 14 cycles (with the specification's condition) | 14 | r11 |
-| size | about 50,000 cells | 49,572 cells, 12,414 flops (SLOTS = 4) | r11 |
-| outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | r11 |
-| starting utilization | 53% | 52.99% | r11 |
-| setup, both modes, SS/TT/FF | met | +78.3 ps (func, SS) | r11 |
-| hold, both modes, SS/TT/FF | met | +7.1 ps (func and shift, FF) | r11 |
-| clock skew at port registers | 50 ps (clk) | 8.1 ps at SS | r11 |
-| SLVT share | at most 35% of cells | 5.7% | r11 |
-| scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | r11 |
-| static IR drop, chip bump feeds | 3% per rail | 1.32% VDD, 1.15% VSS | r11 |
-| static IR drop, bump map shifted over one pitch | 3% per rail | at most 2.20% VDD, 2.60% VSS (floorplan estimate) | r10 |
-| power (workload, TT) | | 96.9 mW (74.4 mW in the macros, an estimate) | r11 |
-| DRC, LVS | no error beyond a stock block's | 0 violations; 0 shorts, 0 opens | r11 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | r11 |
-| mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control (one more proved equivalent) | r11 |
+| throughput (workload) | 15.5 bytes per cycle or more | 15.96 | 15.96 |
+| latency | 14 cycles (with the specification's condition) | 14 | 14 |
+| size | about 50,000 cells | 49,572 cells, 12,414 flops (SLOTS = 4) | same netlist |
+| outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | unchanged |
+| starting utilization | 53% | 52.99% | |
+| setup, both modes, SS/TT/FF | met | +78.3 ps (func, SS) | +76.1 ps (func, SS) |
+| hold, both modes, SS/TT/FF | met | +7.1 ps (FF) | +7.8 ps (FF) |
+| clock skew at clk port registers | 50 ps | 8.1 ps at SS | 8.5 ps at SS |
+| SLVT share | at most 35% of cells | 5.7% | 5.6% |
+| scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | all shift through |
+| static IR drop, chip bump feeds | 3% per rail | 1.32% VDD, 1.15% VSS | 1.32% VDD, 1.15% VSS |
+| static IR drop, bump map shifted over one pitch | 3% per rail | at most 2.20% VDD, 2.59% VSS (floorplan estimate, 264 maps) | same grid |
+| power (workload, TT) | | 96.9 mW (74.4 mW in the macros, an estimate) | 97.3 mW |
+| DRC, LVS | no error beyond a stock block's | 0 violations; 0 shorts, 0 opens | 0 violations; 0 shorts, 0 opens |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same |
+| mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same |
+| banned cells after the kit update | none | | 0 (4,051 replaced by 8,313 cells) |
+| other instances changed by the ECO | at most 3% | | 0 of 67,300 (0.00%) |
+| macros, pins, outline moved by the ECO | none | | none |
 
 ## Building
 
@@ -57,13 +61,18 @@ own run (r10) on the same power grid. Earlier figures are kept in `runs/`.
 | `make check_layout` | the placed design held to the floorplan and scan targets |
 | `make final` | clock tree, routing, extraction, GDS and the layout picture |
 | `make ir_offsets` | the floorplan IR estimate with the bump map shifted over one pitch |
-| `make signoff` | the whole flow, the sign-off command with every check, and the own checks; exits 0 only on SIGNOFF PASS with every own check passing |
+| `make eco` | the kit update into `build/eco/asap7` and the ECO on the frozen routed database |
+| `make handoff` | GDS, netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, into `build/handoff` |
+| `make handoff_views` | copies the abstract and the timing models into `views/` |
+| `make check_eco` | the ECO held to its targets against the frozen layout |
+| `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, and every own check; exits 0 only on SIGNOFF PASS for both with every own check passing |
 
 `make ci` runs the model tests, `signoff run signoff/elaenia_seq.toml --only
 lock,design,bench,mutants`, the flow through global placement (which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the layout check and its bad-input test, the
-equivalence check of the placed netlist and the early sign-off checks.
+bad-input tests of the IR, ECO, view and kit-update checks, the equivalence
+check of the placed netlist and the early sign-off checks.
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is rebuilt from the committed files.
@@ -76,12 +85,42 @@ simulation and equivalence tools described in `tools/README.rst`, with the
 ASAP7 kit and the OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 Python 3 with pytest runs the model tests.
 
+## Late kit release
+
+The late ASAP7 release is applied by `eco/kit_update.py` to a copy of the
+installed kit in the build; the installed kit is never edited, so the frozen
+design still rebuilds and signs off under it. The ban is read from each
+cell's Liberty function, not its name: every SLVT flip-flop, latch and clock
+gate, and in every flavour every cell whose output falls with each of five or
+more inputs (AOI and OAI cells such as A2O1A1O1Ixp25, and NAND5 and NOR5 as the
+conservative reading), 138 cells in all. Wire capacitance rises by 10% on M1
+to M3 and 6% on M4 to M7 in the extraction rules and the flow's RC estimates;
+the ASAP7 technology LEF holds no capacitance entries. `eco/README.rst` gives
+the details.
+
+## Hand-off views
+
+`views/` holds the abstract (`elaenia_seq.lef`) and the Liberty timing models
+at SS, TT and FF, generated by `make handoff_views` from the ECO database;
+sign-off's `rebuilt` check holds them to a fresh build. `make handoff` writes
+the rest (GDS, netlists, SPEF, SDC). Figures that rest on the SRAM macros'
+typical-only views are estimates. `doc/integration.rst` gives what chip
+integration needs.
+
 ## Status
 
-The frozen design is signed off: run r11 rebuilt it from a clean checkout of
-bd37e01 and gave SIGNOFF PASS for `elaenia_seq` in both modes, with every own
-check passing. The RTL is frozen (RTL of 9d6d498), and a later RTL change
-needs a reason from a report, a review or a failing test. The late kit update,
-its ECO and the hand-off views are in progress and not signed off. Three
-mutants survive the testbench, none reachable by a test
-(`doc/verification.rst`).
+Release 1.0 is commit b6587f4, signed off by run r13: SIGNOFF PASS for the
+frozen design under the installed kit and for the ECO under the late kit
+release, from one clean build, with every own check passing. The RTL is
+frozen (RTL of 9d6d498).
+
+Open:
+
+- `signoff run --release` has not yet been run on the two configurations.
+- Scan capture is neither timed nor simulated; the scan check shifts only.
+- The macros have typical views only, so power, IR drop and paths through
+  them are estimates.
+- The IR study with the bump map shifted uses the floorplan estimate; the
+  sign-off drop check ran with the centred map only.
+- Three mutants survive the testbench, none reachable by a test
+  (`doc/verification.rst`, which lists the other known weaknesses).
