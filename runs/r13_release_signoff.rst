@@ -138,4 +138,17 @@ The bad-input tests of the layout, reset and scan, SLVT, ECO, view, kit
 update and IR checks all failed where they must. The figures were recorded
 into ``runs/signoff.csv``.
 
-Not run here: ``signoff run --release`` on the two configurations.
+Release bars
+------------
+
+``signoff run --release`` then ran on both configurations in the same clone,
+fast-forwarded to commit 92286ca (which adds only records and documents, so
+the build stayed as it was), one at a time with eight jobs each. The record
+check compared the figures with ``runs/signoff.csv`` and found them equal.
+
+::
+
+   SIGNOFF PASS elaenia_seq_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS elaenia_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+They took 1,855 s and 2,037 s.

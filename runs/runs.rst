@@ -134,9 +134,9 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (router)
      - 8,888
-   * - r13 whole sign-off, frozen and ECO, clean build (release 1.0)
+   * - r13 whole sign-off, frozen and ECO, clean build, then --release (release 1.0)
      - b6587f4
-     - sign-off, SIGNOFF PASS for both
+     - sign-off and release bars, SIGNOFF PASS for both
      - +78.3 frozen, +76.1 ECO
      - 0
      - +7.1 frozen, +7.8 ECO, at FF

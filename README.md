@@ -111,12 +111,12 @@ integration needs.
 
 Release 1.0 is commit b6587f4, signed off by run r13: SIGNOFF PASS for the
 frozen design under the installed kit and for the ECO under the late kit
-release, from one clean build, with every own check passing. The RTL is
-frozen (RTL of 9d6d498).
+release, from one clean build, with every own check passing, and SIGNOFF PASS
+again for both under `signoff run --release` on the same build. The RTL is
+frozen (RTL of 9d6d498). Nothing is on the pending list.
 
 Open:
 
-- `signoff run --release` has not yet been run on the two configurations.
 - Scan capture is neither timed nor simulated; the scan check shifts only.
 - The macros have typical views only, so power, IR drop and paths through
   them are estimates.
