@@ -40,6 +40,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# threads
+# A stage repeats exactly only at one thread count, so each stage has its own,
+# whatever target builds it and whatever NUM_CORES is given. Release 1.0 was
+# built at these counts.
+FLOORPLAN_THREADS = 8
+SCAN_THREADS = 8
+PDN_THREADS = 8
+IR_THREADS = 4
+PLACE_THREADS = 8
+CTS_THREADS = 8
+ROUTE_THREADS = 8
+REPORT_THREADS = 4
+
 # stage run
 # $(call stage,SCRIPT,NAME) runs one flow script and keeps its log and time.
 define stage
@@ -50,31 +63,41 @@ define stage
 endef
 
 $(STAMP_DIR)/1_floorplan: $(NETLIST) FORCE
-	$(call stamp,md5sum $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/checks.tcl; $(call settings,floorplan scan(twin_map)))
+	$(call stamp,md5sum $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/checks.tcl; echo 'threads $(FLOORPLAN_THREADS)'; $(call settings,floorplan scan(twin_map)))
 
 $(STAMP_DIR)/2_scan: $(RESULTS_DIR)/1_floorplan.odb FORCE
-	$(call stamp,md5sum $< $(FLOW_DIR)/scan_swap.tcl; $(call settings,scan(twin_map) scan(enable_port)))
+	$(call stamp,md5sum $< $(FLOW_DIR)/scan_swap.tcl; echo 'threads $(SCAN_THREADS)'; $(call settings,scan(twin_map) scan(enable_port)))
 
 $(STAMP_DIR)/3_pdn: $(RESULTS_DIR)/2_scan.odb FORCE
-	$(call stamp,md5sum $< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/checks.tcl; $(call settings,pdn floorplan(halo)))
+	$(call stamp,md5sum $< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/checks.tcl; echo 'threads $(PDN_THREADS)'; $(call settings,pdn floorplan(halo)))
 
 $(STAMP_DIR)/ir: $(RESULTS_DIR)/3_pdn.odb FORCE
-	$(call stamp,md5sum $< $(FLOW_DIR)/ir.tcl; $(call settings,ir pdn))
+	$(call stamp,md5sum $< $(FLOW_DIR)/ir.tcl; echo 'threads $(IR_THREADS)'; $(call settings,ir pdn))
 
 $(STAMP_DIR)/4_place: $(RESULTS_DIR)/3_pdn.odb FORCE
-	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/checks.tcl; $(call settings,place scan))
+	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/checks.tcl; echo 'threads $(PLACE_THREADS)'; $(call settings,place scan))
 
 $(STAMP_DIR)/picture: $(RESULTS_DIR)/4_place.def FORCE
 	$(call stamp,md5sum $< $(FLOW_DIR)/picture.tcl)
 
 # stages
-$(RESULTS_DIR)/1_floorplan.odb $(RESULTS_DIR)/1_floorplan.def &: $(STAMP_DIR)/1_floorplan
+FLOORPLAN_OUTPUTS = $(RESULTS_DIR)/1_floorplan.odb $(RESULTS_DIR)/1_floorplan.def
+SCAN_OUTPUTS = $(RESULTS_DIR)/2_scan.odb $(RESULTS_DIR)/2_scan.def
+PDN_OUTPUTS = $(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def
+PLACE_OUTPUTS = $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def $(RESULTS_DIR)/4_place.v
+$(FLOORPLAN_OUTPUTS): override private NUM_CORES = $(FLOORPLAN_THREADS)
+$(SCAN_OUTPUTS): override private NUM_CORES = $(SCAN_THREADS)
+$(PDN_OUTPUTS): override private NUM_CORES = $(PDN_THREADS)
+$(STAMP_DIR)/ir.done: override private NUM_CORES = $(IR_THREADS)
+$(PLACE_OUTPUTS): override private NUM_CORES = $(PLACE_THREADS)
+
+$(FLOORPLAN_OUTPUTS) &: $(STAMP_DIR)/1_floorplan
 	$(call stage,floorplan.tcl,1_floorplan)
 
-$(RESULTS_DIR)/2_scan.odb $(RESULTS_DIR)/2_scan.def &: $(STAMP_DIR)/2_scan
+$(SCAN_OUTPUTS) &: $(STAMP_DIR)/2_scan
 	$(call stage,scan_swap.tcl,2_scan)
 
-$(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def &: $(STAMP_DIR)/3_pdn
+$(PDN_OUTPUTS) &: $(STAMP_DIR)/3_pdn
 	$(call stage,pdn.tcl,3_pdn)
 
 # The estimate keeps its report when the drop is over the limit; only the
@@ -83,7 +106,7 @@ $(STAMP_DIR)/ir.done: $(STAMP_DIR)/ir
 	$(call stage,ir.tcl,3_ir)
 	@touch $@
 
-$(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def $(RESULTS_DIR)/4_place.v &: $(STAMP_DIR)/4_place
+$(PLACE_OUTPUTS) &: $(STAMP_DIR)/4_place
 	$(call stage,place.tcl,4_place)
 
 $(REPORTS_DIR)/4_place.png: $(STAMP_DIR)/picture

@@ -1,5 +1,4 @@
 SHIFT_SDC ?= $(ROOT_DIR)/constraints/shift.sdc
-ROUTE_THREADS ?= 8
 PYTHON_EXE ?= python3
 FINAL_DEF ?= $(PNR_DIR)/final.def
 FINAL_GDS ?= $(PNR_DIR)/final.gds
@@ -15,13 +14,13 @@ final: $(FINAL_GDS) $(REPORTS_DIR)/7_final_timing.rpt $(REPORTS_DIR)/6_route.png
 
 # content stamps
 $(STAMP_DIR)/5_cts: $(RESULTS_DIR)/4_place.odb FORCE
-	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/cts.tcl; echo 'CTS_ARGS $(CTS_ARGS)'; $(call settings,place))
+	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/cts.tcl; echo 'CTS_ARGS $(CTS_ARGS)'; echo 'threads $(CTS_THREADS)'; $(call settings,place))
 
 $(STAMP_DIR)/6_route: $(RESULTS_DIR)/5_cts.odb FORCE
-	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/route.tcl; $(call settings,place pdn))
+	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/route.tcl; echo 'threads $(ROUTE_THREADS)'; $(call settings,place pdn))
 
 $(STAMP_DIR)/7_report: $(RESULTS_DIR)/6_route.odb FORCE
-	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/report.tcl)
+	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/report.tcl; echo 'threads $(REPORT_THREADS)')
 
 $(STAMP_DIR)/7_gds: $(FINAL_DEF) FORCE
 	$(call stamp,md5sum $< $(FLOW_DIR)/gds.py)
@@ -30,15 +29,19 @@ $(STAMP_DIR)/6_picture: $(FINAL_DEF) FORCE
 	$(call stamp,md5sum $< $(FLOW_DIR)/picture.tcl)
 
 # stages
-$(RESULTS_DIR)/5_cts.odb $(RESULTS_DIR)/5_cts.def &: $(STAMP_DIR)/5_cts
+CTS_OUTPUTS = $(RESULTS_DIR)/5_cts.odb $(RESULTS_DIR)/5_cts.def
+$(CTS_OUTPUTS): override private NUM_CORES = $(CTS_THREADS)
+$(CTS_OUTPUTS) &: $(STAMP_DIR)/5_cts
 	$(call stage,cts.tcl,5_cts)
 
 ROUTE_OUTPUTS = $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.def $(RESULTS_DIR)/6_route.v $(FINAL_DEF)
-$(ROUTE_OUTPUTS): NUM_CORES = $(ROUTE_THREADS)
+$(ROUTE_OUTPUTS): override private NUM_CORES = $(ROUTE_THREADS)
 $(ROUTE_OUTPUTS) &: $(STAMP_DIR)/6_route
 	$(call stage,route.tcl,6_route)
 
-$(REPORTS_DIR)/7_final_timing.rpt $(RESULTS_DIR)/7_final.spef &: $(STAMP_DIR)/7_report
+REPORT_OUTPUTS = $(REPORTS_DIR)/7_final_timing.rpt $(RESULTS_DIR)/7_final.spef
+$(REPORT_OUTPUTS): override private NUM_CORES = $(REPORT_THREADS)
+$(REPORT_OUTPUTS) &: $(STAMP_DIR)/7_report
 	$(call stage,report.tcl,7_report)
 
 # The macros have no layout in the kit and stay empty cells in the GDS.
