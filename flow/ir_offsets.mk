@@ -32,3 +32,49 @@ ir_offsets:
 
 ir_offsets_bad:
 	sh $(ROOT_DIR)/tests/ir_offsets_bad/run.sh
+
+# bump maps of the sign-off configurations
+# Both configurations include signoff/bumps_$(bump_map).toml, centred by
+# default. The other two maps are the worst offsets of the study for each
+# rail, VSS at 21.7 um in x and 6.69 um in y and VDD at 2 um and 31.69 um,
+# each just short of the shift at which another bump row arrives.
+BUMP_MAPS ?= centred:0:0 vss_worst:21.7:6.69 vdd_worst:2:31.69
+BUMP_MAPS_DIR ?= $(PNR_DIR)/bump_maps
+
+.PHONY: bump_maps ir_worst
+
+bump_maps: override NUM_CORES = $(IR_THREADS)
+bump_maps:
+	@test -s $(RESULTS_DIR)/3_pdn.odb || { echo "bump_maps: $(RESULTS_DIR)/3_pdn.odb not found" >&2; exit 1; }
+	@for map in $(BUMP_MAPS); do \
+	  IFS=: read name shift_x shift_y <<< "$$map"; dir=$(BUMP_MAPS_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  IR_SHIFT_X_UM=$$shift_x IR_SHIFT_Y_UM=$$shift_y REPORTS_DIR=$$dir \
+	    $(call pnr_run,$(FLOW_DIR)/ir.tcl,$$dir/ir.log) > /dev/null 2>&1 || true; \
+	  echo "bump map $$name, shifted by $$shift_x $$shift_y um"; \
+	  python3 $(ROOT_DIR)/scripts/bump_sources.py $$dir/bumps_VDD.csv $$dir/bumps_VSS.csv \
+	    --shift $$shift_x $$shift_y --out $(ROOT_DIR)/signoff/bumps_$$name.toml || exit 1; \
+	done
+
+# sign-off ir at the worst offsets
+# Each layout's ir check runs once for each worst map. The run's verdict judges
+# the drop; the drop lines are kept in the summary.
+IR_WORST_DIR ?= $(BUILD_DIR)/signoff/ir_worst
+IR_WORST_MAPS ?= vss_worst vdd_worst
+IR_WORST_CONFIGS ?= elaenia_seq elaenia_seq_eco
+IR_WORST_JOBS ?= 4
+
+ir_worst:
+	@mkdir -p $(IR_WORST_DIR)
+	@rm -f $(IR_WORST_DIR)/summary.txt
+	@status=0; \
+	for config in $(IR_WORST_CONFIGS); do \
+	  for map in $(IR_WORST_MAPS); do \
+	    out=$(IR_WORST_DIR)/$${config}_$$map; \
+	    signoff run $(ROOT_DIR)/signoff/$$config.toml --only ir -D bump_map=$$map -j $(IR_WORST_JOBS) -v \
+	      --out $$out > $$out.log 2>&1 || status=1; \
+	    grep -E '^SIGNOFF (PASS|PARTIAL) ' $$out.log > /dev/null || { echo "ir_worst: $$config with $$map did not pass" >&2; status=1; }; \
+	    lines=$$(grep -E 'drop/(VDD|VSS)' $$out.log) || { echo "ir_worst: no drop lines in $$out.log" >&2; status=1; }; \
+	    echo "$$lines" | sed "s|^|$$config $$map |" | tee -a $(IR_WORST_DIR)/summary.txt; \
+	  done; \
+	done; \
+	exit $$status
