@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers outside it, who worked
-concrete cases through the requirements and the plan. A second reading of the
-plan added four cases (R1 to R4), and a reading of the closed layout added
-three more (L1 to L3), and a reading of the trial ECO one (E1). Each finding below has its failing case, its
-severity, the fix taken and the test or run that covers it. Testbench runs are
+Before design work, the requirements and the plan were read against concrete
+cases, worked step by step and independently of the plan's writing, and only
+faults shown by a failing case were kept. A second reading of the plan added
+four cases (R1 to R4), a reading of the closed layout three more (L1 to L3),
+and a reading of the trial ECO one (E1). Each finding below has its failing
+case, its severity, the fix taken and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
 
 .. list-table::
