@@ -5,11 +5,12 @@ ECO_KIT = $(ECO_DIR)/asap7
 ECO_STAMP_DIR = $(ECO_DIR)/stamps
 ECO_START ?= $(RESULTS_DIR)/6_route.odb
 ECO_EXCEPT ?= $(ECO_ROOT)/signoff/elaenia_seq_eco.except.toml
-ECO_THREADS ?= 8
+# The ECO repeats exactly only at one thread count, as the flow's stages do.
+ECO_THREADS = 8
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 ECO_OUTPUTS = $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco_summary.rpt
 
-.PHONY: eco eco_kit kit_update_bad
+.PHONY: eco eco_kit kit_update_bad drc_draws drc_windows_bad
 
 eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco_report.rpt
 	@cat $(ECO_DIR)/eco_report.rpt
@@ -18,6 +19,26 @@ eco_kit: $(ECO_KIT)/banned.txt
 
 kit_update_bad:
 	KIT_DIR=$(KIT_DIR) sh $(ECO_ROOT)/tests/kit_update_bad/run.sh
+
+# further drc draws on the ECO layout
+# A whole sign-off run checks a fifth of the die's 10 um windows. Each seed
+# draws another fifth, two runs at a time, and the count covers the whole
+# run's draw and these.
+DRC_SEEDS ?= 1 2 3 4 5
+DRC_DRAWS_DIR ?= $(BUILD_DIR)/signoff/drc_draws
+DRC_DRAWS_JOBS ?= 4
+DRC_WHOLE_RUN ?= $(BUILD_DIR)/signoff/elaenia_seq_eco
+
+drc_draws:
+	@mkdir -p $(DRC_DRAWS_DIR)
+	@printf '%s\n' $(DRC_SEEDS) | xargs -P 2 -I {} sh -c \
+	  'signoff run $(ECO_ROOT)/signoff/elaenia_seq_eco.toml --only drc --seed {} -j $(DRC_DRAWS_JOBS) \
+	    --out $(DRC_DRAWS_DIR)/seed{} > $(DRC_DRAWS_DIR)/seed{}.log 2>&1; echo "drc seed {}: exit $$?"'
+	$(PYTHON_EXE) $(ECO_ROOT)/scripts/drc_windows.py --def $(ECO_DIR)/eco.def $(DRC_WHOLE_RUN) \
+	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS_DIR)/seed$(seed)) | tee $(DRC_DRAWS_DIR)/windows.txt
+
+drc_windows_bad:
+	PYTHON_EXE=$(PYTHON_EXE) sh $(ECO_ROOT)/tests/drc_windows_bad/run.sh
 
 # content stamps
 $(ECO_STAMP_DIR)/kit: FORCE
@@ -38,7 +59,7 @@ $(ECO_KIT)/banned.txt: $(ECO_STAMP_DIR)/kit
 	@head -5 $(ECO_DIR)/kit_update.log
 
 # ECO on the frozen routed database
-$(ECO_OUTPUTS): private NUM_CORES = $(ECO_THREADS)
+$(ECO_OUTPUTS): override private NUM_CORES = $(ECO_THREADS)
 $(ECO_OUTPUTS) &: $(ECO_STAMP_DIR)/eco
 	@rm -f $(ECO_OUTPUTS) $(ECO_DIR)/*_drc.rpt
 	PLATFORM_DIR=$(ECO_KIT) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_EXCEPT=$(ECO_EXCEPT) \
