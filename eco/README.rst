@@ -160,10 +160,11 @@ Sign-off
 ``signoff/elaenia_seq_eco.toml`` judges the ECO layout. It takes the locked
 limits of ``signoff/elaenia_seq_eco.limits.toml`` and gives each locked corner
 (SS, TT, FF) the updated Liberty files and extraction rules. Macros, modes,
-inserted scan, allowances, crossings, goals and power sources are those of
-``signoff/elaenia_seq.toml``. The ``[power]`` sources are written by
-``scripts/bump_sources.py``, so it must be rerun with ``--config
-signoff/elaenia_seq_eco.toml`` whenever it is rerun for the main configuration.
+inserted scan, allowances, crossings and goals are those of
+``signoff/elaenia_seq.toml``. Both configurations include the same bump map,
+``signoff/bumps_$bump_map.toml``, which ``make bump_maps`` writes. The centred
+map is the default, and ``-D bump_map=vss_worst`` or ``vdd_worst`` takes the
+worst offset of either rail.
 
 The ``[frozen]`` table compares the ECO layout with ``build/pnr/final.def``
 and keeps ports, pins, pin order, outline, placement and clock tree. Logic and
