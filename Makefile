@@ -113,7 +113,7 @@ signoff: final
 	done; \
 	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)); \
 	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(ECO_NETLIST) XCHECK_NETLIST=$(ECO_NETLIST) VERIFY_DIR=$(BUILD_DIR)/verify_eco); \
-	for check in check_eco check_eco_bad kit_update_bad check_views_bad; do \
+	for check in check_eco check_eco_bad kit_update_bad check_views_bad check_handoff_sdc_bad; do \
 	  $(call own_check,$$check); \
 	done; \
 	for netlist in $(FINAL_NETLIST) $(ECO_NETLIST); do \
@@ -138,7 +138,7 @@ define ci_flow_steps
 	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
 	$(call ci_step,place,$(MAKE) --no-print-directory place)
 	$(call ci_step,layout,$(MAKE) --no-print-directory check_layout check_layout_bad check_flow_bad)
-	$(call ci_step,checks_bad,$(MAKE) --no-print-directory ir_offsets_bad check_eco_bad check_views_bad kit_update_bad)
+	$(call ci_step,checks_bad,$(MAKE) --no-print-directory ir_offsets_bad check_eco_bad check_views_bad kit_update_bad check_handoff_sdc_bad)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	$(call ci_step,early,$(MAKE) --no-print-directory early)
 	@echo "ci: every step passed"

@@ -2,7 +2,7 @@
 # They follow the ECO's own folders where eco/eco.mk is included.
 HANDOFF_ECO_DIR ?= $(or $(ECO_DIR),$(BUILD_DIR)/eco)
 HANDOFF_DB ?= $(HANDOFF_ECO_DIR)/eco.odb
-HANDOFF_KIT ?= $(or $(ECO_KIT),$(HANDOFF_ECO_DIR)/asap7)
+HANDOFF_KIT ?= $(HANDOFF_ECO_DIR)/asap7
 HANDOFF_GDS_IN ?= $(HANDOFF_ECO_DIR)/eco.gds
 # The frozen layout is the DEF beside the database that the ECO starts from.
 ECO_CHECK_FROZEN ?= $(if $(ECO_START),$(basename $(ECO_START)).def,$(FINAL_DEF))
@@ -17,14 +17,25 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_NAME = $(DESIGN_NAME)
 VIEWS_DIR ?= $(ROOT_DIR)/views
+HANDOFF_MODES = func shift
 HANDOFF_VIEW_SDC = $(HANDOFF_DIR)/$(HANDOFF_NAME)_view.sdc
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(mode).sdc)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(corner).lib)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(corner).spef)
 HANDOFF_FILES = $(HANDOFF_DIR)/$(HANDOFF_NAME).gds $(HANDOFF_DIR)/$(HANDOFF_NAME).lef \
   $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_DIR)/$(HANDOFF_NAME)_pg.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
-  $(HANDOFF_DIR)/$(HANDOFF_NAME)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift.sdc $(HANDOFF_VIEW_SDC)
+  $(HANDOFF_SDCS) $(HANDOFF_VIEW_SDC)
 
-.PHONY: check_eco check_eco_bad handoff handoff_views check_views_bad
+# hand-off check of the written constraints
+# Each corner is timed alone, because with several corners loaded the timer
+# mixes them. TT lies between the two and is not timed.
+HANDOFF_CHECK_CORNERS = SS FF
+# The cell Liberty is named as in the sign-off configuration of the ECO.
+HANDOFF_CELL_LIBS = $(addprefix $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_,AO_*VT_%CORNER%_nldm_211120.lib.gz \
+  INVBUF_*VT_%CORNER%_nldm_220122.lib.gz OA_*VT_%CORNER%_nldm_211120.lib.gz SEQ_*VT_%CORNER%_nldm_220123.lib \
+  SIMPLE_*VT_%CORNER%_nldm_211120.lib.gz)
+
+.PHONY: check_eco check_eco_bad handoff handoff_views check_views_bad check_handoff_sdc check_handoff_sdc_bad
 
 # eco targets
 check_eco: $(ECO_CHECK_FROZEN) $(ECO_CHECK_DEF) $(ECO_CHECK_NETLIST) $(ECO_CHECK_BANNED)
@@ -38,20 +49,46 @@ check_eco_bad:
 check_views_bad:
 	sh $(ROOT_DIR)/tests/views_bad/run.sh
 
+check_handoff_sdc_bad:
+	sh $(ROOT_DIR)/tests/handoff_sdc_bad/run.sh
+
 # hand-off views
 # HANDOFF_REPEAT names the folder of an earlier run, which the views must
 # equal: the abstract byte for byte, the models within 1% or 0.5 ps.
 handoff: $(HANDOFF_FILES)
 	python3 $(ROOT_DIR)/scripts/check_views.py --dir $(HANDOFF_DIR) --name $(HANDOFF_NAME) \
 	  --corners '$(HANDOFF_CORNERS)' $(if $(HANDOFF_REPEAT),--repeat $(HANDOFF_REPEAT)) | tee $(HANDOFF_DIR)/summary.txt
+	$(check_handoff_sdc)
+
+# The written constraints are read in the top's timer alone, each mode and
+# corner in a session of its own, next to the committed ones, and the record
+# goes to sdc_summary.txt in the hand-off folder.
+define check_handoff_sdc
+	python3 $(ROOT_DIR)/scripts/check_handoff_sdc.py --dir $(HANDOFF_DIR) --name $(HANDOFF_NAME) \
+	  --committed $(ROOT_DIR)/constraints --modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CHECK_CORNERS)' \
+	  --liberty '$(HANDOFF_CELL_LIBS)' --macros '$(SYNTH_MACRO_LIBS)' --jobs $(HANDOFF_THREADS)
+endef
+
+check_handoff_sdc: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(HANDOFF_NAME).v
+	$(check_handoff_sdc)
 
 $(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(HANDOFF_GDS_IN)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(ROOT_DIR)/constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The constraints of each mode are written with their port budgets resolved
+# on the ECO layout, because the top's timer lacks the procedures that the
+# committed files source.
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(ROOT_DIR)/constraints/%.sdc $(HANDOFF_DB) $(HANDOFF_SPEFS) \
+  $(FLOW_DIR)/settings.tcl $(ROOT_DIR)/eco/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@start=$$(date +%s); \
+	PLATFORM_DIR=$(HANDOFF_KIT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_MODE=$* HANDOFF_SDC=$< \
+	  $(call pnr_run,$(ROOT_DIR)/eco/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/sdc_$*.log) > /dev/null || \
+	  { rm -f $@; tail -5 $(HANDOFF_DIR)/logs/sdc_$*.log >&2; exit 1; }; \
+	grep -h '^handoff_sdc:' $(HANDOFF_DIR)/logs/sdc_$*.log; \
+	echo "sdc_$* $$(( $$(date +%s) - start )) s" >> $(HANDOFF_DIR)/logs/times.log
 
 # The models are written without set_driving_cell, because the timer counts
 # the driver of the clock port into every arc of the model.
