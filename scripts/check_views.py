@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
 import re
 import sys
@@ -285,6 +286,10 @@ def check_repeat(checks, directory, other, name, corners):
                       f"{len(differences)} figures beyond 1% and 0.5", differences)
     for suffix in [".v", "_pg.v"] + [f"_{corner}.spef" for corner in corners]:
         identical = same_bytes(path(directory, suffix), path(other, suffix))
+        print(f"      repeat: {name}{suffix} {'byte-identical' if identical else 'differs'}")
+    for written in sorted(glob.glob(path(directory, "_*.sdc"))):
+        suffix = written[len(path(directory, "")):]
+        identical = same_bytes(written, path(other, suffix))
         print(f"      repeat: {name}{suffix} {'byte-identical' if identical else 'differs'}")
 
 
