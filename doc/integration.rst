@@ -104,8 +104,9 @@ Port budgets
 ------------
 
 Every port delay counts from the clock edge as it reaches the block's
-registers on average, the mean register arrival given under Clocks. The
-neighbours' port registers must be clocked at that arrival, and one clocked
+registers on average, the mean register arrival given under Clocks. In the
+hand-off constraints that arrival is the clock pin of one named register
+(section Hand-off constraints). The neighbours' port registers must be clocked at that arrival, and one clocked
 away from it must cover the difference in its own paths. The minimum delays
 are zero on every port, so a neighbour's data must not change at a pin before
 the edge has reached the block's registers.
@@ -282,22 +283,88 @@ database under the updated kit.
    ``elaenia_seq_pg.v``, netlist with supply connections
    ``elaenia_seq_<corner>.lib``, "timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)"
    ``elaenia_seq_<corner>.spef``, "parasitics, the same for every corner, since the kit has one set of extraction rules"
-   ``elaenia_seq_func.sdc``, functional constraints
-   ``elaenia_seq_shift.sdc``, shift constraints
+   ``elaenia_seq_func.sdc``, "functional constraints, port budgets resolved on the ECO layout"
+   ``elaenia_seq_shift.sdc``, "shift constraints, port budgets resolved on the ECO layout"
    ``elaenia_seq_view.sdc``, "functional constraints without set_driving_cell, from which the models are written"
    ``summary.txt``, check of the views
+   ``sdc_summary.txt``, check of the written constraints
 
 The abstract and the three timing models are also kept under ``views/`` with
 the ECO that they describe.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints (``constraints/func.sdc`` and
+``constraints/shift.sdc``) compute each port budget when they are read. They
+source the sign-off command's procedures, which find the register whose clock
+arrival lies nearest the mean of its clock's registers, and count the budget
+from that register's clock pin (``-reference_pin``). The flow keeps reading
+them that way.
+
+The hand-off copies are written by ``make handoff`` (``eco/handoff_sdc.tcl``)
+with that result filled in, as plain SDC that sources nothing and names no
+file, so a timer without the procedures reads them with the hand-off netlist
+and SPEF. Comments and order are those of the committed file, the lines that
+computed the budgets are replaced by a comment naming the reference
+registers, and a header names the script, the committed file and the ECO
+database. The reference
+registers are found in a router session with the ECO database, the hand-off
+SPEF and the SS, TT and FF Liberty of the updated kit loaded together, so
+each is the register nearest the mean at all three corners and serves every
+corner.
+
+.. csv-table:: Reference registers on the release 1.0 ECO layout, both modes
+   :header: clock, reference pin
+
+   ``clk``, ``u_regs.snapshot_bank[55]$_DFF_P_/CLK``
+   ``apb_pclk``, ``u_regs.g_sticky_sync[5].u_sync.stage1$_DFF_P_/CLK``
+
+``make check_handoff_sdc``, which ``make handoff`` runs, reads each written
+file in OpenSTA (``sta``) alone, with the hand-off netlist, the SPEF and the
+Liberty of one corner, at SS and FF. It fails on a ``source`` or a file
+outside the hand-off folder, on any warning or error while the constraints
+are read (an object that matches nothing), on an unconstrained endpoint, and
+on a session that crashes, a missing file or a report line that it cannot
+parse. It also reads the committed file with the same inputs and requires
+the worst setup and hold slack of the two to agree within 1 ps. Each file is
+read in a session of its own, because OpenSTA 3.1.0 timed only the last of
+two modes loaded together and crashed with both shift modes loaded. The
+record is ``sdc_summary.txt`` in the hand-off folder.
+
+Read at one corner, the committed constraints take the register nearest the
+mean at that corner, which need not be the written one, so the two differ by
+the gap between the two registers' arrivals. At FF they took other registers
+in both modes, and the worst setup slack moved by up to 0.88 ps and the hold
+slack by 0.67 ps, within the 1 ps bar.
+
+.. csv-table:: Worst slack (ps), hand-off check on the release 1.0 ECO database
+   :header: mode, corner, "setup, written", "setup, committed", "hold, written", "hold, committed"
+
+   func, SS, 60.00, 60.00, 22.20, 22.20
+   func, FF, 307.79, 308.67, 8.48, 9.15
+   shift, SS, "1,857.97", "1,857.93", 22.20, 22.20
+   shift, FF, "2,406.84", "2,406.82", 8.48, 9.15
+
+Note that OpenSTA disables the unconditional CLK to GCLK arc of a clock gate
+when constants make one of its conditional arcs true. With ``scan_en`` at 1
+the kit's clock gates (``ICG*``) then keep only a falling arc and no rising
+clock edge passes them. In a trial at SS on the release 1.0 ECO database,
+17,944 endpoints of the shift mode were left unconstrained under the
+committed constraints that way, 11,168 of them scan inputs. The check
+therefore drops the conditional CLK to GCLK arcs of the clock gates from a
+copy of the SEQ Liberty, and a top timed in OpenSTA must do the same. The
+unconditional arc that remains carries both edges, and the functional slack
+at SS read the same with and without the change.
 
 Open items
 ----------
 
 * Scan capture is neither timed nor simulated. ``scan_en`` is held constant
   in each mode, so its change between shift and capture has no timing.
-* The hand-off constraints take the mean arrival from the sign-off command's
-  Tcl procedure ``at_mean_arrival``. A top flow without it needs the budgets
-  restated against the clock pins and the latencies above.
+* The written shift constraints were checked in OpenSTA only, with the clock
+  gates' conditional arcs removed. A top timer that evaluates those arcs
+  otherwise is to be checked on its own.
 * The chip's bump pitch, pad size and pads over the block's edge are to be
   confirmed against the chip's bump map.
 * The memory macros have typical views only, so power, IR drop and every
