@@ -86,7 +86,8 @@ ci-signoff:
 # sign-off
 # The frozen design is built to GDS and signed off, then the late kit update,
 # the ECO and the hand-off views are built from it and the ECO is signed off
-# under the updated kit, then the project's own checks run on both layouts.
+# under the updated kit, then the project's own checks run on both layouts,
+# and the equivalence tool proves the routed and the ECO netlists.
 # Every part runs even when an earlier one fails, and the exit is zero only
 # when both verdicts are SIGNOFF PASS and every own check passes.
 FINAL_NETLIST = $(RESULTS_DIR)/6_route.v
@@ -113,9 +114,11 @@ signoff: final
 	done; \
 	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)); \
 	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(ECO_NETLIST) XCHECK_NETLIST=$(ECO_NETLIST) VERIFY_DIR=$(BUILD_DIR)/verify_eco); \
-	for check in check_eco check_eco_bad kit_update_bad check_views_bad check_handoff_sdc_bad; do \
+	for check in check_eco check_eco_bad kit_update_bad check_views_bad check_handoff_sdc_bad drc_windows_bad; do \
 	  $(call own_check,$$check); \
 	done; \
+	$(call own_check,equivalence EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_route); \
+	$(call own_check,equivalence EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_eco); \
 	for netlist in $(FINAL_NETLIST) $(ECO_NETLIST); do \
 	  python3 scripts/check_targets.py --netlist $$netlist || status=1; \
 	done; \
@@ -138,7 +141,7 @@ define ci_flow_steps
 	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
 	$(call ci_step,place,$(MAKE) --no-print-directory place)
 	$(call ci_step,layout,$(MAKE) --no-print-directory check_layout check_layout_bad check_flow_bad)
-	$(call ci_step,checks_bad,$(MAKE) --no-print-directory ir_offsets_bad check_eco_bad check_views_bad kit_update_bad check_handoff_sdc_bad)
+	$(call ci_step,checks_bad,$(MAKE) --no-print-directory ir_offsets_bad check_eco_bad check_views_bad kit_update_bad check_handoff_sdc_bad drc_windows_bad)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	$(call ci_step,early,$(MAKE) --no-print-directory early)
 	@echo "ci: every step passed"
