@@ -73,7 +73,7 @@ ir_worst:
 	    signoff run $(ROOT_DIR)/signoff/$$config.toml --only ir -D bump_map=$$map -j $(IR_WORST_JOBS) -v \
 	      --out $$out > $$out.log 2>&1 || status=1; \
 	    grep -E '^SIGNOFF (PASS|PARTIAL) ' $$out.log > /dev/null || { echo "ir_worst: $$config with $$map did not pass" >&2; status=1; }; \
-	    lines=$$(grep -E 'drop/(VDD|VSS)' $$out.log | awk '!seen[$$0]++') || { echo "ir_worst: no drop lines in $$out.log" >&2; status=1; }; \
+	    lines=$$(grep -E 'drop/(VDD|VSS)' $$out.log | sed 's/^ *//' | awk '!seen[$$0]++') || { echo "ir_worst: no drop lines in $$out.log" >&2; status=1; }; \
 	    echo "$$lines" | sed "s|^|$$config $$map |" | tee -a $(IR_WORST_DIR)/summary.txt; \
 	  done; \
 	done; \
