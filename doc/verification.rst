@@ -108,5 +108,14 @@ Known weaknesses
 * The IR study with the bump map shifted uses the floorplan estimate, with the
   logic's power spread evenly, and samples offsets 2.5 um apart in x and 5 um
   in y with the critical windows refined. It reads about 0.3 points above
-  sign-off at the centred map, and sign-off's own drop check was run only
-  with the centred map.
+  sign-off at the centred map but 0.75 to 1.24 points below it at the two
+  worst offsets (run r14), so it ranks offsets without bounding them. Sign-off's
+  drop check was run at the centred map and those two offsets only.
+* The hand-off SDC check times the written and the committed constraints in
+  two OpenSTA sessions with the same inputs, not in one, and only at SS and
+  FF. In shift mode it removes the clock gates' conditional clock arcs from a
+  copy of the Liberty, without which OpenSTA passes no rising edge through a
+  gate with ``scan_en`` at 1.
+* The DRC window count names each window by the square that holds most of
+  its shapes, which depends on the cut's margin being small against the
+  window.

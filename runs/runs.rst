@@ -143,3 +143,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (deck)
      - 8,494 frozen, 8,796 ECO
+   * - r14 checks of the release 1.0 layouts: DEF per entry point, sign-off IR at the worst bump offsets, hand-off SDC, DRC draws
+     - f392a43 to 5e37532
+     - sign-off checks (--only), IR FAIL on VSS at the worst offset (3.84%)
+     - +60.0 (OpenSTA, hand-off SDC)
+     - 
+     - +8.5 at FF (OpenSTA)
+     - 
+     - 0 in 155 of 260 windows (ECO)
+     - 
