@@ -237,18 +237,33 @@ centred on the block.
 .. csv-table::
    :header: bump map, VDD drop, VSS drop, source
 
-   "centred on the die", "1.32% (9.2 mV)", "1.15% (8.1 mV)", "sign-off, run r11"
+   "centred on the die", "1.32% (9.2 mV)", "1.15% (8.1 mV)", "sign-off, frozen and ECO layouts, run r13"
+   "worst VDD offset, (2, 31.69) um, 6 VDD bumps", "2.95% (20.6 mV)", "0.89% (6.2 mV)", "sign-off, frozen and ECO layouts, run r14"
+   "worst VSS offset, (21.7, 6.69) um, 6 VSS bumps", "1.01% (7.1 mV)", "**3.84% (26.9 mV)**", "sign-off, frozen and ECO layouts, run r14"
    "centred on the die", "1.59% (10.0 mV)", "1.36% (8.6 mV)", "floorplan estimate, run r10"
-   "worst VDD offset, (2, 31.5) um, 6 VDD bumps", "2.20% (13.8 mV)", "", "floorplan estimate, run r10"
-   "worst VSS offset, (21.7, 6.7) um, 6 VSS bumps", "", "2.60% (16.4 mV)", "floorplan estimate, run r10"
+   "worst VDD offset, (2, 31.69) um", "2.20% (13.9 mV)", "", "floorplan estimate, run r10"
+   "worst VSS offset, (21.7, 6.69) um", "", "2.60% (16.4 mV)", "floorplan estimate, run r10"
 
-The limit is 3% of 0.63 V on each rail. The sign-off figure is the static drop
-with the workload's power and the bump pads of the centred map as sources. The
-floorplan estimate spreads the logic's 66.6 mW evenly over the rows and puts
-3 mW in each macro, and reads about 0.3 points above sign-off. The offset rows
+The limit is 3% of 0.63 V on each rail. The sign-off figures are the static
+drop with the workload's power and the bump pads of the map as sources, read
+by sign-off's ir check (``make ir_worst`` for the two offsets, which selects
+the map with ``-D bump_map``). The floorplan estimate spreads the logic's
+66.6 mW evenly over the rows and puts 3 mW in each macro. It reads about 0.3
+points above sign-off with the centred map, but 0.75 (VDD) and 1.24 (VSS)
+points below it at the worst offsets, because there the six FIFO macros at
+the east edge lie 35 to 45 um from the nearest bump of the rail. The offsets
 come from that estimate repeated with the map moved over one pitch (264 maps,
 ``make ir_offsets``), with the windows in which a rail loses a bump column or
-row sampled more finely. The worst case leaves 0.4 points to the limit.
+row sampled more finely.
+
+At the worst VSS offset the VSS drop is 3.84%, over the limit on both
+layouts. No VSS bump then lies east of x = 145 um, so the macros' current
+reaches the feeds over M8 and M9 alone. The grid is unchanged in this
+release, and the item stands open. Sign-off has read only these two offsets
+and the centred map, whose VSS column at x = 166 to 177 um feeds the east
+edge. Until the item is closed, chip integration must confirm the drop at the
+offset of its own bump map. The VDD drop at its worst offset leaves only 0.05
+points.
 
 Kit update
 ----------
@@ -357,9 +372,38 @@ copy of the SEQ Liberty, and a top timed in OpenSTA must do the same. The
 unconditional arc that remains carries both edges, and the functional slack
 at SS read the same with and without the change.
 
+Sign-off coverage
+-----------------
+
+Release 1.0.1 is signed off by run r15 (section Status of the README). Two
+of the sign-off command's notes bear on the hand-off.
+
+Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
+run, drawn by the seed. The ECO layout, which is the GDS handed off, was
+checked with five further seeds (``make drc_draws``, run r14). Together
+with the whole run's draw they covered 155 of the 260 windows and found no
+marker beyond the rules that stock blocks break too. The other 105 windows
+were not checked.
+
+Its equivalence check of the RTL with the netlist leaves register compare
+points to 20,000 random cycles, ``u_trim.s6_records[1]`` in the ECO run and
+``u_trim.s6_records[1]`` and ``[2]`` in the frozen run. The
+equivalence tool proves the routed and the ECO netlists equal to the RTL as a
+whole, at all 390 outputs and 1,176 macro input pins with ``scan_en`` at 0,
+and ``make signoff`` runs both proofs. That settles the point at every output
+and macro pin that it reaches, but the register is not compared one to one
+with the RTL's: a run that pairs registers found no partner by name and ended
+without an answer.
+
 Open items
 ----------
 
+* With the bump map at the worst VSS offset, the VSS drop is 3.84%, over
+  the 3% limit (section Power). Only the centred map and the two worst
+  offsets of the estimate were read by sign-off.
+* The register compare points ``u_trim.s6_records[1]`` and ``[2]`` are
+  proved only as part of the whole design, not register by register
+  (section Sign-off coverage).
 * Scan capture is neither timed nor simulated. ``scan_en`` is held constant
   in each mode, so its change between shift and capture has no timing.
 * The written shift constraints were checked in OpenSTA only, with the clock

@@ -116,6 +116,9 @@ Known weaknesses
   FF. In shift mode it removes the clock gates' conditional clock arcs from a
   copy of the Liberty, without which OpenSTA passes no rising edge through a
   gate with ``scan_en`` at 1.
+* The router session that writes the FF timing model, whose SDC has no port
+  drivers, reads a worst hold slack of -1.58 ps (runs r13 and r15), where
+  sign-off with the drivers reads +7.8 ps. That path was not examined.
 * The DRC window count names each window by the square that holds most of
   its shapes, which depends on the cut's margin being small against the
   window.

@@ -152,3 +152,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 
      - 0 in 155 of 260 windows (ECO)
      - 
+   * - r15 whole sign-off, frozen and ECO, clean build, then --release (release 1.0.1)
+     - 5e37532
+     - sign-off and release bars, SIGNOFF PASS for both; layouts equal to r13's
+     - +78.3 frozen, +76.1 ECO
+     - 0
+     - +7.1 frozen, +7.8 ECO, at FF
+     - 0
+     - 0 (deck)
+     - 8,494 frozen, 8,796 ECO

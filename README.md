@@ -21,11 +21,13 @@ chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below is from run r13: `make signoff` on a fresh clone of commit
-b6587f4 with an empty build folder, which gave SIGNOFF PASS for the frozen
-design (`elaenia_seq`, installed kit) and for the ECO (`elaenia_seq_eco`,
-updated kit) with every own check passing. Earlier figures are kept in
-`runs/`.
+Every figure below is from run r15: `make signoff` on a fresh clone of commit
+5e37532 (release 1.0.1) with an empty build folder, which gave SIGNOFF PASS
+for the frozen design (`elaenia_seq`, installed kit) and for the ECO
+(`elaenia_seq_eco`, updated kit) with every own check passing. The IR drop at
+the worst bump offsets and the further DRC windows are from run r14, on the
+same layouts (the DEF files of r14 and r15 are equal). Earlier figures are
+kept in `runs/`.
 
 | target | limit | frozen | ECO, updated kit |
 |---|---|---|---|
@@ -39,10 +41,10 @@ updated kit) with every own check passing. Earlier figures are kept in
 | clock skew at clk port registers | 50 ps | 8.1 ps at SS | 8.5 ps at SS |
 | SLVT share | at most 35% of cells | 5.7% | 5.6% |
 | scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | all shift through |
-| static IR drop, chip bump feeds | 3% per rail | 1.32% VDD, 1.15% VSS | 1.32% VDD, 1.15% VSS |
-| static IR drop, bump map shifted over one pitch | 3% per rail | at most 2.20% VDD, 2.59% VSS (floorplan estimate, 264 maps) | same grid |
+| static IR drop, centred bump map | 3% per rail | 1.32% VDD, 1.15% VSS | 1.32% VDD, 1.15% VSS |
+| static IR drop, bump map at the worst offset of each rail | 3% per rail | 2.95% VDD at (2, 31.69) um; **3.84% VSS at (21.7, 6.69) um, not met** | 2.95% VDD; **3.84% VSS, not met** |
 | power (workload, TT) | | 96.9 mW (74.4 mW in the macros, an estimate) | 97.3 mW |
-| DRC, LVS | no error beyond a stock block's | 0 violations; 0 shorts, 0 opens | 0 violations; 0 shorts, 0 opens |
+| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 155 of 260 windows over six draws; 0 shorts, 0 opens |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same |
 | mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same |
 | banned cells after the kit update | none | | 0 (4,051 replaced by 8,313 cells) |
@@ -61,21 +63,28 @@ updated kit) with every own check passing. Earlier figures are kept in
 | `make check_layout` | the placed design held to the floorplan and scan targets |
 | `make final` | clock tree, routing, extraction, GDS and the layout picture |
 | `make ir_offsets` | the floorplan IR estimate with the bump map shifted over one pitch |
+| `make bump_maps` | the sign-off bump maps: centred, and the worst offset of each rail |
+| `make ir_worst` | sign-off's IR check on both layouts with the bump map at each worst offset |
 | `make eco` | the kit update into `build/eco/asap7` and the ECO on the frozen routed database |
-| `make handoff` | GDS, netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, into `build/handoff` |
+| `make handoff` | GDS, netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, and the SDC of each mode with its port budgets resolved, into `build/handoff`, then the checks of the views and of the SDC |
+| `make check_handoff_sdc` | the hand-off SDC read in OpenSTA alone, and its slack against the committed SDC's |
 | `make handoff_views` | copies the abstract and the timing models into `views/` |
 | `make check_eco` | the ECO held to its targets against the frozen layout |
+| `make drc_draws` | sign-off's DRC on the ECO layout with five further seeds, and the count of windows covered |
 | `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, and every own check; exits 0 only on SIGNOFF PASS for both with every own check passing |
 
 `make ci` runs the model tests, `signoff run signoff/elaenia_seq.toml --only
 lock,design,bench,mutants`, the flow through global placement (which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the layout check and its bad-input test, the
-bad-input tests of the IR, ECO, view and kit-update checks, the equivalence
-check of the placed netlist and the early sign-off checks.
+bad-input tests of the IR, ECO, view, hand-off SDC, DRC window and
+kit-update checks, the equivalence check of the placed netlist and the early
+sign-off checks.
 
-Stages are redone when the content of their inputs changes. `build/` holds
-every result and is rebuilt from the committed files.
+Stages are redone when the content of their inputs changes. Each layout
+stage runs at its own fixed thread count, whatever target builds it, so one
+commit gives one layout. `build/` holds every result and is rebuilt from the
+committed files.
 
 ## Tools
 
@@ -103,24 +112,39 @@ the details.
 `views/` holds the abstract (`elaenia_seq.lef`) and the Liberty timing models
 at SS, TT and FF, generated by `make handoff_views` from the ECO database;
 sign-off's `rebuilt` check holds them to a fresh build. `make handoff` writes
-the rest (GDS, netlists, SPEF, SDC). Figures that rest on the SRAM macros'
+the rest (GDS, netlists, SPEF, SDC). The hand-off SDC of each mode names the
+reference register of each clock found on the ECO layout and sources
+nothing; its check reads it in OpenSTA alone. Figures that rest on the SRAM macros'
 typical-only views are estimates. `doc/integration.rst` gives what chip
 integration needs.
 
 ## Status
 
-Release 1.0 is commit b6587f4, signed off by run r13: SIGNOFF PASS for the
+Release 1.0.1 is commit 5e37532, signed off by run r15: SIGNOFF PASS for the
 frozen design under the installed kit and for the ECO under the late kit
-release, from one clean build, with every own check passing, and SIGNOFF PASS
-again for both under `signoff run --release` on the same build. The RTL is
-frozen (RTL of 9d6d498). Nothing is on the pending list.
+release, from one clean build, with every own check passing, and SIGNOFF
+PASS again for both under `signoff run --release` on the same build. The
+frozen and ECO layouts are those of release 1.0 (b6587f4), DEF for DEF. The
+RTL is frozen (RTL of 9d6d498).
+
+One item is open in `signoff/pending`: with the bump map at the worst VSS
+offset of the IR study, sign-off's IR check reads 3.84% on VSS, over the 3%
+limit (`make ir_worst`, run r14). The grid is unchanged in this release, and
+chip integration must confirm the drop at the offset of its own bump map.
 
 Open:
 
+- Sign-off has read the IR drop with the centred map and the two worst
+  offsets of the floorplan estimate only; at other offsets the figures are
+  estimates.
+- Sign-off's DRC has covered 155 of the ECO layout's 260 windows over six
+  draws, and 52 of the frozen layout's.
+- The register compare points `u_trim.s6_records[1]` (both layouts) and
+  `[2]` (frozen) rest on random cycles in sign-off's own check; the
+  equivalence tool proves the routed and ECO netlists equal to the RTL as a
+  whole, but not register by register.
 - Scan capture is neither timed nor simulated; the scan check shifts only.
 - The macros have typical views only, so power, IR drop and paths through
   them are estimates.
-- The IR study with the bump map shifted uses the floorplan estimate; the
-  sign-off drop check ran with the centred map only.
 - Three mutants survive the testbench, none reachable by a test
   (`doc/verification.rst`, which lists the other known weaknesses).
