@@ -83,6 +83,17 @@ and have no test that can reach them:
   40 s of simulation for all runs (about 0.5 ms simulated), and no run can
   preset a counter.
 
+Bad-input tests
+---------------
+
+The project's own checks have bad-input tests, which plant faults in copies
+of a check's inputs and expect the check to fail on each. The script of a
+test is ``tests/<test>/run.sh``. The inputs written for it (small DEF, LEF,
+Liberty, netlist, SPEF, SDC and Tcl cases, and the layout test's expected
+lines) are placed in ``tests/cases/<test>/`` beside the workload case. Tests
+that build their inputs as they run, or damage a copy of the installed kit or
+of a built result, have no case folder.
+
 Known weaknesses
 ----------------
 

@@ -2,8 +2,8 @@
 # The flow's checks must pass on the placed design as it is, and stop on each
 # fault that a case plants in it.
 set -u
-here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases/flow_bad
 if [ -z "${FLOW_BAD_RUN:-}" ]; then
   echo "flow_bad: FLOW_BAD_RUN gives no router command; run it as 'make check_flow_bad'"
   exit 1
@@ -23,7 +23,7 @@ failed=0
 run_case() {
   name=$1
   FLOW_BAD_SDC=$2 FLOW_BAD_FAULT=$3 timeout 300 \
-    sh -c "$FLOW_BAD_RUN" flow_bad "$here/case.tcl" "$work/$name.run.log" > "$work/$name.log" 2>&1
+    sh -c "$FLOW_BAD_RUN" flow_bad "$cases/case.tcl" "$work/$name.run.log" > "$work/$name.log" 2>&1
 }
 
 expect_line() {
@@ -59,15 +59,15 @@ expect_failure() {
 }
 
 expect_pass clean "flow_bad: every check passed"
-expect_failure unmatched "$here/unmatched.sdc" "" "constraints: unmatched.sdc did not read cleanly"
+expect_failure unmatched "$cases/unmatched.sdc" "" "constraints: unmatched.sdc did not read cleanly"
 expect_failure missing_sdc "$work/none.sdc" "" "constraints: cannot read $work/none.sdc"
-expect_failure unconstrained "$here/unconstrained.sdc" "" "constraints: check_setup is not clean in func mode"
-expect_failure macro_unfixed "" "$here/macro_unfixed.tcl" "is PLACED, not fixed"
-expect_failure macro_outside "" "$here/macro_outside.tcl" "lies outside the core"
-expect_failure macro_off_grid "" "$here/macro_off_grid.tcl" "is off the macro grid"
-expect_failure macro_overlap "" "$here/macro_overlap.tcl" "overlaps"
-expect_failure supply_pin "" "$here/supply_pin.tcl" "is on no net, not VDD"
-expect_failure supply_grid "" "$here/supply_grid.tcl" "supplies: the grid of VSS is not in one piece"
+expect_failure unconstrained "$cases/unconstrained.sdc" "" "constraints: check_setup is not clean in func mode"
+expect_failure macro_unfixed "" "$cases/macro_unfixed.tcl" "is PLACED, not fixed"
+expect_failure macro_outside "" "$cases/macro_outside.tcl" "lies outside the core"
+expect_failure macro_off_grid "" "$cases/macro_off_grid.tcl" "is off the macro grid"
+expect_failure macro_overlap "" "$cases/macro_overlap.tcl" "overlaps"
+expect_failure supply_pin "" "$cases/supply_pin.tcl" "is on no net, not VDD"
+expect_failure supply_grid "" "$cases/supply_grid.tcl" "supplies: the grid of VSS is not in one piece"
 
 echo "flow_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

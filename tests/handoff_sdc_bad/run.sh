@@ -1,10 +1,11 @@
 #!/bin/sh
-# The hand-off constraint check must pass on the small block here and fail on
-# each fault planted in a copy of its written constraints, on a missing SPEF,
-# on a timer that crashes and on a report line that it cannot parse.
+# The hand-off constraint check must pass on the small block of its case
+# folder and fail on each fault planted in a copy of its written constraints,
+# on a missing SPEF, on a timer that crashes and on a report line that it
+# cannot parse.
 set -u
-here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases/handoff_sdc_bad
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -14,15 +15,15 @@ failed=0
 handoff() {
   rm -rf "$work/$1"
   mkdir -p "$work/$1"
-  cp "$here/tiny.v" "$here/tiny_func.sdc" "$work/$1/"
+  cp "$cases/tiny.v" "$cases/tiny_func.sdc" "$work/$1/"
   for corner in SS FF; do
-    cp "$here/tiny.spef" "$work/$1/tiny_$corner.spef"
+    cp "$cases/tiny.spef" "$work/$1/tiny_$corner.spef"
   done
 }
 
 check() {
-  python3 "$root/scripts/check_handoff_sdc.py" --name tiny --committed "$here/constraints" --modes func \
-    --corners "SS FF" --liberty "$here/tiny_%CORNER%.lib" --jobs 2 "$@"
+  python3 "$root/scripts/check_handoff_sdc.py" --name tiny --committed "$cases/constraints" --modes func \
+    --corners "SS FF" --liberty "$cases/tiny_%CORNER%.lib" --jobs 2 "$@"
 }
 
 expect_failure() {

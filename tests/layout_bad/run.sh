@@ -2,8 +2,8 @@
 # The layout check must fail on each fault of bad.def, on a missing file and
 # on a line that it cannot parse.
 set -u
-here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases/layout_bad
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -30,22 +30,22 @@ expect_line() {
   fi
 }
 
-expect_failure faults --floorplan "$here/bad.def" --placed "$here/bad.def"
+expect_failure faults --floorplan "$cases/bad.def" --placed "$cases/bad.def"
 while IFS= read -r line; do
   expect_line faults "$line"
-done < "$here/expected.txt"
+done < "$cases/expected.txt"
 
-expect_failure missing --floorplan "$here/bad.def" --placed "$work/none.def"
+expect_failure missing --floorplan "$cases/bad.def" --placed "$work/none.def"
 expect_line missing "FAIL  input: ParseError: missing DEF"
 
-sed 's/^TRACKS/TRAKS/' "$here/bad.def" > "$work/unparsed.def"
-expect_failure unparsed --floorplan "$here/bad.def" --placed "$work/unparsed.def"
+sed 's/^TRACKS/TRAKS/' "$cases/bad.def" > "$work/unparsed.def"
+expect_failure unparsed --floorplan "$cases/bad.def" --placed "$work/unparsed.def"
 expect_line unparsed "unparsed statement TRAKS"
 
 # A die 1.48 times as wide as it is tall, with the rows moved along, breaks
 # only the outline's aspect.
-awk '/^DIEAREA/ { print "DIEAREA ( 0 0 ) ( 177600 120000 ) ;"; next } { print }' "$here/bad.def" > "$work/aspect.def"
-expect_failure aspect --floorplan "$work/aspect.def" --placed "$here/bad.def"
+awk '/^DIEAREA/ { print "DIEAREA ( 0 0 ) ( 177600 120000 ) ;"; next } { print }' "$cases/bad.def" > "$work/aspect.def"
+expect_failure aspect --floorplan "$work/aspect.def" --placed "$cases/bad.def"
 expect_line aspect "FAIL  floorplan: die 177.600 x 120.000 um, aspect 1.4800 within 1.495 to 1.505"
 
 echo "layout_bad: $passed passed, $failed failed"

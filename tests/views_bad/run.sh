@@ -1,10 +1,10 @@
 #!/bin/sh
-# The views check must pass on the small views here and fail on each fault
-# planted in a copy of them, on a missing file, on a Liberty file that it
-# cannot parse and on a second run that differs.
+# The views check must pass on the small views of its case folder and fail on
+# each fault planted in a copy of them, on a missing file, on a Liberty file
+# that it cannot parse and on a second run that differs.
 set -u
-here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases/views_bad
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -14,8 +14,8 @@ failed=0
 views() {
   rm -rf "$work/$1"
   mkdir -p "$work/$1"
-  cp "$here"/tiny.lef "$here"/tiny.v "$here"/tiny_SS.lib "$here"/tiny_FF.lib "$work/$1/"
-  cp "$here/tiny.v" "$work/$1/tiny_pg.v"
+  cp "$cases"/tiny.lef "$cases"/tiny.v "$cases"/tiny_SS.lib "$cases"/tiny_FF.lib "$work/$1/"
+  cp "$cases/tiny.v" "$work/$1/tiny_pg.v"
   for corner in SS FF; do
     printf '*SPEF "IEEE 1481-1998"\n*DESIGN "tiny"\n' > "$work/$1/tiny_$corner.spef"
   done

@@ -1,4 +1,4 @@
-set flow [file normalize [file join [file dirname [info script]] .. .. flow]]
+set flow [file normalize [file join [file dirname [info script]] .. .. .. flow]]
 source $flow/settings.tcl
 source $flow/checks.tcl
 
