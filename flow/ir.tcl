@@ -66,19 +66,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# bumps
-# Each rail has a bump every bump pitch in x and y, the two rails offset by
-# half a pitch, and the map is centred on the die. A bump is a pad on M9, so it
-# feeds every strap of its net under the pad at points a feed pitch apart.
-# Pads over the die edge count with the part that lies on the die.
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
-set pitch $ir(bump_pitch)
-set half_pad [expr {$ir(pad_size) / 2.0}]
-set steps [expr {int(round($ir(pad_size) / $ir(feed_pitch)))}]
+source [file join [file dirname [info script]] bumps.tcl]
 
 # map shift
 # Chip integration need not centre the bump map on the block, so the map can
@@ -99,55 +87,16 @@ file mkdir $::env(REPORTS_DIR)
 set report [open $::env(REPORTS_DIR)/ir_floorplan.rpt w]
 puts $report [format "logic_power_mw %.1f" [expr {1000 * $ir(logic_power)}]]
 puts $report [format "macro_power_mw %.1f" [expr {1000 * $ir(macro_power)}]]
-puts $report [format "bump_pitch_um %.1f" $pitch]
+puts $report [format "bump_pitch_um %.1f" $ir(bump_pitch)]
 puts $report [format "pad_size_um %.1f" $ir(pad_size)]
 if {$shifted} {
   puts $report [format "bump_shift_um %.3f %.3f" $shift_um(X) $shift_um(Y)]
 }
 set failed 0
 foreach net [list $pdn(power_net) $pdn(ground_net)] shift {0.0 0.5} volts [list $ir(supply) 0.0] {
-  set straps {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-      }
-    }
-  }
-  set straps [lsort -unique $straps]
-
   set sources $::env(REPORTS_DIR)/bumps_$net.csv
-  set file [open $sources w]
-  set bumps 0
-  set points 0
-  set offset [expr {$shift * $pitch}]
-  set origin_x [expr {$centre_x + $offset + $shift_um(X)}]
-  set origin_y [expr {$centre_y + $offset + $shift_um(Y)}]
-  set first_x [expr {$origin_x - floor(($origin_x + $half_pad) / $pitch) * $pitch}]
-  set first_y [expr {$origin_y - floor(($origin_y + $half_pad) / $pitch) * $pitch}]
-  for {set x $first_x} {$x - $half_pad < $die_width} {set x [expr {$x + $pitch}]} {
-    for {set y $first_y} {$y - $half_pad < $die_height} {set y [expr {$y + $pitch}]} {
-      set fed 0
-      foreach strap $straps {
-        lassign $strap strap_x strap_lly strap_ury
-        if {abs($strap_x - $x) > $half_pad} {
-          continue
-        }
-        for {set step 0} {$step < $steps} {incr step} {
-          set point_y [expr {$y - $half_pad + ($step + 0.5) * $ir(feed_pitch)}]
-          if {$point_y < $strap_lly || $point_y > $strap_ury} {
-            continue
-          }
-          puts $file [format "%.3f,%.3f,%.3f,%.3f" $strap_x $point_y $ir(feed_size) $volts]
-          incr points
-          set fed 1
-        }
-      }
-      incr bumps $fed
-    }
-  }
-  close $file
+  lassign [write_bump_sources $block $net $volts [expr {$shift * $ir(bump_pitch)}] \
+    $shift_um(X) $shift_um(Y) $sources] bumps points
   if {$points == 0} {
     error "ir estimate: no $net strap lies under a bump"
   }

@@ -82,11 +82,22 @@ set ir(limit_pct) 3.0
 set ir(bump_pitch) 50.0
 set ir(pad_size) 16.0
 set ir(feed_pitch) 2.0
-set ir(feed_size) 1.6
 set ir(macro_power) 3.0e-3
 # The routed block draws 96.6 mW in the workload at TT, 30 mW of it in the
 # macros, so the logic takes the remaining 66.6 mW.
 set ir(logic_power) 66.6e-3
+
+# ir study on the routed block
+# The study takes the power and resistances that sign-off's ir check takes:
+# each instance's workload power from the power check's instance table, each
+# macro's power from the specification added to its own, the sheet resistance
+# (ohm a square) of each metal and the resistance (ohm) of one cut as that
+# check's runs of r14 set them, and the supply of the typical corner.
+set ir(study_supply) 0.7
+set ir(layer_ohms) {
+  M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
+  M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+}
 
 # placement
 set place(density) 0.62

@@ -1,0 +1,94 @@
+#!/bin/sh
+# The study's collector must pass on good runs and fail on a failed or
+# unfinished run, an unparsable line, a missing or unexpected alignment, a rail
+# without a bump and a drop over the limit. Its alignments must include the
+# shifts at which a pad reaches a die edge.
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+cases=$root/tests/cases/ir_study_bad
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+failed=0
+
+make_case() {
+  for part in 00 01; do
+    mkdir -p "$work/$1/part_$part"
+    echo 0 > "$work/$1/part_$part/exit_status"
+  done
+  cp "$cases/good.rpt" "$work/$1/part_00/ir_study.rpt"
+  cp "$cases/good2.rpt" "$work/$1/part_01/ir_study.rpt"
+}
+
+collect() {
+  python3 "$root/scripts/ir_study.py" collect "$work/$1"/part_* --shifts "$cases/shifts.txt" \
+    --table "$work/$1/table.txt" --picks-out "$work/$1/picks.txt" > "$work/$1.log" 2>&1
+}
+
+expect_failure() {
+  if collect "$1"; then
+    echo "FAIL  $1: the collector passed"
+    failed=$((failed + 1))
+  elif grep -qF -- "$2" "$work/$1.log"; then
+    echo "ok    $1: the collector failed"
+  else
+    echo "FAIL  $1: no line '$2'"
+    cat "$work/$1.log"
+    failed=$((failed + 1))
+  fi
+}
+
+make_case good
+if collect good && grep -qx 'vss_1 25 5 2.314 u_outfifo.u_rec1.u_macro' "$work/good/picks.txt"; then
+  echo "ok    good: the collector passed and named the worst alignment"
+else
+  echo "FAIL  good: the collector failed on good runs or named another alignment"
+  cat "$work/good.log"
+  failed=$((failed + 1))
+fi
+
+make_case crashed
+echo 1 > "$work/crashed/part_01/exit_status"
+expect_failure crashed "FAIL  part_01: run exit 1"
+
+make_case unfinished
+rm "$work/unfinished/part_00/exit_status"
+expect_failure unfinished "FAIL  part_00: exit_status missing"
+
+make_case unparsed
+sed -i 's/worst_mv 7.15 worst_pct/worst_uv 7.15 worst_pct/' "$work/unparsed/part_00/ir_study.rpt"
+expect_failure unparsed "FAIL  part_00: ir_study.rpt:5: cannot parse"
+
+make_case missing
+sed -i '/VSS shift 25.000 5.000/d' "$work/missing/part_01/ir_study.rpt"
+expect_failure missing "FAIL  no VSS drop at 25 5"
+
+make_case unexpected
+sed -i 's/shift 0.000 5.000/shift 0.000 7.500/' "$work/unexpected/part_00/ir_study.rpt"
+expect_failure unexpected "FAIL  a drop at 0 7.5, which is not an alignment of the study"
+
+make_case unfed
+sed -i 's/^ir_drop VSS shift 0.000 0.000 .*/ir_drop VSS shift 0.000 0.000 bumps 0 points 0 unfed/' "$work/unfed/part_00/ir_study.rpt"
+expect_failure unfed "FAIL  part_00: ir_study.rpt:5: a rail has no bump"
+
+make_case over_limit
+sed -i 's/worst_mv 16.20 worst_pct 2.314/worst_mv 21.70 worst_pct 3.100/' "$work/over_limit/part_01/ir_study.rpt"
+expect_failure over_limit "FAIL  VSS 3.100% over 3.0% at 25 5"
+
+# alignments
+python3 "$root/scripts/ir_study.py" shifts "$cases/die.def" --out "$work/shifts.txt" > "$work/shifts.log" 2>&1
+if grep -qx '3.17 0' "$work/shifts.txt" && grep -qx '3.22 0' "$work/shifts.txt" && grep -qx '0 21.45' "$work/shifts.txt"; then
+  echo "ok    shifts: the die-edge shifts are in"
+else
+  echo "FAIL  shifts: a die-edge shift is missing"
+  failed=$((failed + 1))
+fi
+sed '/DIEAREA/d' "$cases/die.def" > "$work/nodie.def"
+if python3 "$root/scripts/ir_study.py" shifts "$work/nodie.def" --out "$work/nodie.txt" > "$work/nodie.log" 2>&1; then
+  echo "FAIL  no_die: the alignments were written without a die"
+  failed=$((failed + 1))
+else
+  echo "ok    no_die: the alignments need a die"
+fi
+
+exit $failed
