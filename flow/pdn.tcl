@@ -48,35 +48,88 @@ add_pdn_connect -grid fifos -layers {M7 M8}
 
 pdngen
 
-# east edge strap
-# The core ends 2.16 um short of the east edge, and the east column of VDD
-# bumps reaches only that margin. The grid cannot place straps outside the
-# core, so a VDD strap is drawn there by hand on the M8 straps, which run to
-# the die edge, with the grid's own M8 to M9 via at each crossing.
-set power_wire [lindex [[$block findNet $pdn(power_net)] getSWires] 0]
-set m8 [[ord::get_db_tech] findLayer M8]
-set m9 [[ord::get_db_tech] findLayer M9]
-set edge_via {}
-set crossings {}
-foreach box [$power_wire getWires] {
-  if {[$box isVia]} {
-    set via [$box getBlockVia]
-    if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
-      set edge_via $via
+# east margin
+# A bump column over the die's east edge may cover only the margin east of
+# the core, where the grid has no upright strap. There M9 runs east over each
+# M8 strap to the die edge, joined to the strap below, so that such a bump
+# feeds both rails. Upright M9 straps east of pdn(margin_x) are removed.
+set tech [ord::get_db_tech]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set die [$block getDieArea]
+set margin_x [expr {round($pdn(margin_x) * $dbu)}]
+set via_pitch [expr {round($pdn(margin_via_pitch) * $dbu)}]
+set spacing [expr {round([dict get $pdn(m9) -spacing] * $dbu)}]
+
+set kept_east [$die xMin]
+foreach net_name [list $pdn(power_net) $pdn(ground_net)] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box xMax] < $margin_x && [$box xMax] > $kept_east} {
+        set kept_east [$box xMax]
+      }
     }
-  } elseif {[$box getTechLayer] eq $m8 && [$box xMax] == [[$block getDieArea] xMax]} {
-    lappend crossings [expr {([$box yMin] + [$box yMax]) / 2}]
   }
 }
-if {$edge_via eq {} || $crossings eq {}} {
-  error "pdn: no M8 strap or M8 to M9 via for the east edge strap"
-}
-set half_width [expr {round([dict get $pdn(m9) -width] * $dbu / 2)}]
-set edge_x [expr {[[$block getDieArea] xMax] - round($pdn(east_strap_inset) * $dbu)}]
-odb::dbSBox_create $power_wire $m9 [expr {$edge_x - $half_width}] [[$block getCoreArea] yMin] \
-  [expr {$edge_x + $half_width}] [[$block getCoreArea] yMax] STRIPE
-foreach y $crossings {
-  odb::dbSBox_create $power_wire $edge_via $edge_x $y STRIPE
+set margin_west [expr {$kept_east + $spacing}]
+
+foreach net_name [list $pdn(power_net) $pdn(ground_net)] {
+  set net [$block findNet $net_name]
+  set margin_via {}
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [$via getBottomLayer] eq $m8} {
+          set margin_via $via
+          if {[$box xMin] > $kept_east} {
+            odb::dbSBox_destroy $box
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m9 && [$box xMin] > $kept_east} {
+        odb::dbSBox_destroy $box
+      } elseif {[$box getTechLayer] eq $m8 && [$box xMax] == [$die xMax]} {
+        lappend straps [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {$margin_via eq {} || $straps eq {}} {
+    error "pdn: no M8 strap or M8 to M9 via of $net_name for the east margin"
+  }
+  set wire [lindex [$net getSWires] 0]
+  foreach strap $straps {
+    lassign $strap y_min y_max
+    odb::dbSBox_create $wire $m9 $margin_west $y_min [$die xMax] $y_max STRIPE
+    set y [expr {($y_min + $y_max) / 2}]
+    for {set x [expr {$margin_west + $via_pitch / 2}]} {$x < [$die xMax] - $via_pitch / 2} {incr x $via_pitch} {
+      odb::dbSBox_create $wire $margin_via $x $y STRIPE
+    }
+  }
+
+  # supply pins on the M9 that remains
+  set port [lindex [$net getBTerms] 0]
+  set pin_boxes {}
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] ne $m9} {
+        lappend pin_boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $pin
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend pin_boxes [list $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set pin [odb::dbBPin_create $port]
+  foreach box $pin_boxes {
+    odb::dbBox_create $pin {*}$box
+  }
+  $pin setPlacementStatus FIRM
 }
 
 check_supplies -floorplanning

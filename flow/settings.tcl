@@ -55,19 +55,23 @@ set pdn(ground_net) VSS
 set pdn(pin_layers) {M8 M9}
 set pdn(rail_width) 0.018
 set pdn(m5) {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set pdn(m6) {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set pdn(m7) {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0}
+# M6 and M7 also carry the current of the FIFO macros at the east edge toward
+# the bumps, so the M6 straps are twice as wide and the M7 straps twice as
+# many as the rails alone need.
+set pdn(m6) {-width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set pdn(m7) {-width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0}
 # M8 and M9 carry no signals, so the mesh is as dense as the deck allows.
-set pdn(m8) {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
-set pdn(m9) {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
-# The VDD strap in the east margin ends 0.4 um from the die edge. A neighbour
-# that abuts the east edge must keep its M9 0.6 um clear of the edge, which the
-# 1 um spacing of wide M9 needs.
-set pdn(east_strap_inset) 1.2
+set pdn(m8) {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0}
+set pdn(m9) {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0}
+# Upright M9 straps stop at x = 186.5 um, and M9 runs east over the M8
+# straps from there to the die edge.
+set pdn(margin_x) 186.5
+set pdn(margin_via_pitch) 3.0
 set pdn(window_m5) {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6}
 set pdn(fifo_m5) {-width 0.12 -spacing 0.264 -pitch 1.536 -offset 0.12}
 set pdn(fifo_m6) {-width 0.16 -spacing 0.224 -pitch 3.072 -offset 0.352}
-set pdn(fifo_m7) {-width 0.544 -spacing 0.48 -pitch 2.784 -offset 0.3}
+# Over the FIFO macros M7 takes the macros' current north and south.
+set pdn(fifo_m7) {-width 1.0 -spacing 0.392 -pitch 2.784 -offset 0.3}
 # The stock via arrays on V6 and V8 break the deck's cut spacing.
 set pdn(cut_pitch_m6_m7) {0.34 0.08}
 set pdn(cut_pitch_m8_m9) 0.114
