@@ -109,7 +109,7 @@ signoff: final
 	$(call signoff_whole,$(SIGNOFF_CONFIG),elaenia_seq); \
 	$(MAKE) --no-print-directory eco handoff || { echo "the ECO or the hand-off views failed"; status=1; }; \
 	$(call signoff_whole,$(ECO_SIGNOFF_CONFIG),elaenia_seq_eco); \
-	for check in check_layout check_layout_bad verify_bad ir_offsets ir_offsets_bad; do \
+	for check in check_layout check_layout_bad verify_bad ir_offsets ir_offsets_bad ir_study_bad; do \
 	  $(call own_check,$$check); \
 	done; \
 	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)); \
@@ -119,6 +119,8 @@ signoff: final
 	done; \
 	$(call own_check,equivalence EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_route); \
 	$(call own_check,equivalence EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_eco); \
+	$(call own_check,ir_study); \
+	$(call own_check,ir_worst); \
 	for netlist in $(FINAL_NETLIST) $(ECO_NETLIST); do \
 	  python3 scripts/check_targets.py --netlist $$netlist || status=1; \
 	done; \
@@ -141,7 +143,7 @@ define ci_flow_steps
 	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
 	$(call ci_step,place,$(MAKE) --no-print-directory place)
 	$(call ci_step,layout,$(MAKE) --no-print-directory check_layout check_layout_bad check_flow_bad)
-	$(call ci_step,checks_bad,$(MAKE) --no-print-directory ir_offsets_bad check_eco_bad check_views_bad kit_update_bad check_handoff_sdc_bad drc_windows_bad)
+	$(call ci_step,checks_bad,$(MAKE) --no-print-directory ir_offsets_bad ir_study_bad check_eco_bad check_views_bad kit_update_bad check_handoff_sdc_bad drc_windows_bad)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	$(call ci_step,early,$(MAKE) --no-print-directory early)
 	@echo "ci: every step passed"

@@ -33,12 +33,64 @@ ir_offsets:
 ir_offsets_bad:
 	sh $(ROOT_DIR)/tests/ir_offsets_bad/run.sh
 
+# ir study on the routed block
+# Each layout is read once into a database, and the alignments are shared
+# among IR_STUDY_PARTS runs of one thread. The power is sign-off's own table
+# of the layout's workload power, from its whole run or, where that is
+# missing, from a run of its power check alone.
+IR_STUDY_LAYOUTS ?= elaenia_seq elaenia_seq_eco
+IR_STUDY_PARTS ?= 14
+IR_STUDY_STEP_X ?= 5
+IR_STUDY_STEP_Y ?= 10
+OPENROAD ?= openroad
+ir_study_dir = $(BUILD_DIR)/ir_study/$(1)
+ir_study_def = $(if $(filter elaenia_seq_eco,$(1)),$(ECO_DIR)/eco.def,$(FINAL_DEF))
+ir_study_kit = $(if $(filter elaenia_seq_eco,$(1)),$(ECO_KIT),$(PLATFORM_DIR))
+ir_study_power = $(SIGNOFF_DIR)/$(1)/power/instances.tsv
+
+.PHONY: ir_study ir_study_bad ir_study_elaenia_seq ir_study_elaenia_seq_eco
+
+# $(call ir_study_run,LAYOUT) runs the study on one layout.
+define ir_study_run
+	@dir=$(call ir_study_dir,$(1)); rm -rf $$dir; mkdir -p $$dir; \
+	power=$(call ir_study_power,$(1)); \
+	if [ ! -s $$power ]; then \
+	  echo "ir_study: $$power not found, running the power check of $(1) alone"; \
+	  $(SIGNOFF) run $(ROOT_DIR)/signoff/$(1).toml --only power -j $(SIGNOFF_JOBS) --out $$dir/power_run > $$dir/power_run.log 2>&1; \
+	  power=$$dir/power_run/power/instances.tsv; \
+	  test -s $$power || { echo "ir_study: the power check of $(1) gave no instance table" >&2; exit 1; }; \
+	fi; \
+	PLATFORM_DIR=$(call ir_study_kit,$(1)) IR_STUDY_DEF=$(call ir_study_def,$(1)) IR_STUDY_DB=$$dir/layout.odb \
+	  $(OPENROAD) -exit -no_init -no_splash -log $$dir/db.log $(FLOW_DIR)/ir_study_db.tcl > /dev/null 2>&1 \
+	  && test -s $$dir/layout.odb || { echo "ir_study: $(1) could not be read, see $$dir/db.log" >&2; exit 1; }; \
+	python3 $(ROOT_DIR)/scripts/ir_study.py shifts $(call ir_study_def,$(1)) --out $$dir/shifts.txt \
+	  --step-x $(IR_STUDY_STEP_X) --step-y $(IR_STUDY_STEP_Y) || exit 1; \
+	split -n l/$(IR_STUDY_PARTS) -d $$dir/shifts.txt $$dir/shifts_; \
+	for part in $$dir/shifts_*; do \
+	  name=$${part##*/shifts_}; mkdir -p $$dir/part_$$name; \
+	  ( PLATFORM_DIR=$(call ir_study_kit,$(1)) IR_STUDY_DB=$$dir/layout.odb IR_STUDY_POWER=$$power \
+	    IR_STUDY_SHIFTS=$$part REPORTS_DIR=$$dir/part_$$name NUM_CORES=1 \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $$dir/part_$$name/ir.log $(FLOW_DIR)/ir_study.tcl \
+	    > /dev/null 2>&1; echo $$? > $$dir/part_$$name/exit_status ) & \
+	done; wait; \
+	python3 $(ROOT_DIR)/scripts/ir_study.py collect $$dir/part_* --shifts $$dir/shifts.txt \
+	  --table $$dir/table.txt --picks-out $$dir/picks.txt
+endef
+
+ir_study: $(addprefix ir_study_,$(IR_STUDY_LAYOUTS))
+
+ir_study_elaenia_seq ir_study_elaenia_seq_eco:
+	$(call ir_study_run,$(patsubst ir_study_%,%,$@))
+
+ir_study_bad:
+	sh $(ROOT_DIR)/tests/ir_study_bad/run.sh
+
 # bump maps of the sign-off configurations
 # Both configurations include signoff/bumps_$(bump_map).toml, centred by
-# default. The other two maps are the worst offsets of the study for each
-# rail, VSS at 21.7 um in x and 6.69 um in y and VDD at 2 um and 31.69 um,
-# each just short of the shift at which another bump row arrives.
-BUMP_MAPS ?= centred:0:0 vss_worst:21.7:6.69 vdd_worst:2:31.69
+# default. signoff/bump_maps.txt names the others, the worst alignments of each
+# rail in the routed study, and 'make bump_maps' writes every map from it.
+BUMP_MAP_LIST = $(ROOT_DIR)/signoff/bump_maps.txt
+BUMP_MAPS = $(shell sed -e 's/\#.*//' -e '/^ *$$/d' -e 's/^ *\([^ ]*\) *\([^ ]*\) *\([^ ]*\).*/\1:\2:\3/' $(BUMP_MAP_LIST))
 BUMP_MAPS_DIR ?= $(PNR_DIR)/bump_maps
 
 .PHONY: bump_maps ir_worst
@@ -46,6 +98,7 @@ BUMP_MAPS_DIR ?= $(PNR_DIR)/bump_maps
 bump_maps: override NUM_CORES = $(IR_THREADS)
 bump_maps:
 	@test -s $(RESULTS_DIR)/3_pdn.odb || { echo "bump_maps: $(RESULTS_DIR)/3_pdn.odb not found" >&2; exit 1; }
+	@test -n "$(BUMP_MAPS)" || { echo "bump_maps: $(BUMP_MAP_LIST) names no map" >&2; exit 1; }
 	@for map in $(BUMP_MAPS); do \
 	  IFS=: read name shift_x shift_y <<< "$$map"; dir=$(BUMP_MAPS_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
 	  IR_SHIFT_X_UM=$$shift_x IR_SHIFT_Y_UM=$$shift_y REPORTS_DIR=$$dir \
@@ -55,26 +108,37 @@ bump_maps:
 	    --shift $$shift_x $$shift_y --out $(ROOT_DIR)/signoff/bumps_$$name.toml || exit 1; \
 	done
 
-# sign-off ir at the worst offsets
-# Each layout's ir check runs once for each worst map. The run's verdict judges
-# the drop; the drop lines are kept in the summary.
+# sign-off ir at the study's worst alignments
+# Each layout's ir check runs once for each map but the centred one, which the
+# whole run reads, IR_WORST_JOBS runs at a time. signoff/bump_maps.txt must
+# name every alignment that the study picks on either layout.
 IR_WORST_DIR ?= $(BUILD_DIR)/signoff/ir_worst
-IR_WORST_MAPS ?= vss_worst vdd_worst
+IR_WORST_MAPS ?= $(filter-out centred,$(foreach map,$(BUMP_MAPS),$(firstword $(subst :, ,$(map)))))
 IR_WORST_CONFIGS ?= elaenia_seq elaenia_seq_eco
 IR_WORST_JOBS ?= 4
+IR_WORST_THREADS ?= 3
 
 ir_worst:
 	@mkdir -p $(IR_WORST_DIR)
-	@rm -f $(IR_WORST_DIR)/summary.txt
+	@rm -f $(IR_WORST_DIR)/summary.txt $(IR_WORST_DIR)/*.status
+	@for config in $(IR_WORST_CONFIGS); do for map in $(IR_WORST_MAPS); do echo "$$config $$map"; done; done | \
+	xargs -P $(IR_WORST_JOBS) -L 1 sh -c 'out=$(IR_WORST_DIR)/$$0_$$1; \
+	  $(SIGNOFF) run $(ROOT_DIR)/signoff/$$0.toml --only ir -D bump_map=$$1 -j $(IR_WORST_THREADS) -v --out $$out \
+	    > $$out.log 2>&1; echo $$? > $$out.status'
 	@status=0; \
 	for config in $(IR_WORST_CONFIGS); do \
 	  for map in $(IR_WORST_MAPS); do \
 	    out=$(IR_WORST_DIR)/$${config}_$$map; \
-	    signoff run $(ROOT_DIR)/signoff/$$config.toml --only ir -D bump_map=$$map -j $(IR_WORST_JOBS) -v \
-	      --out $$out > $$out.log 2>&1 || status=1; \
 	    grep -E '^SIGNOFF (PASS|PARTIAL) ' $$out.log > /dev/null || { echo "ir_worst: $$config with $$map did not pass" >&2; status=1; }; \
-	    lines=$$(grep -E 'drop/(VDD|VSS)' $$out.log | sed 's/^ *//' | awk '!seen[$$0]++') || { echo "ir_worst: no drop lines in $$out.log" >&2; status=1; }; \
+	    lines=$$(grep -E 'drop/(VDD|VSS)' $$out.log | sed 's/^ *//' | awk '!seen[$$0]++'); \
+	    [ -n "$$lines" ] || { echo "ir_worst: no drop lines in $$out.log" >&2; status=1; }; \
 	    echo "$$lines" | sed "s|^|$$config $$map |" | tee -a $(IR_WORST_DIR)/summary.txt; \
 	  done; \
+	done; \
+	for config in $(IR_STUDY_LAYOUTS); do \
+	  picks=$(call ir_study_dir,$$config)/picks.txt; \
+	  if [ ! -s $$picks ]; then echo "ir_worst: $$picks not found, run make ir_study" >&2; status=1; continue; fi; \
+	  missing=$$(awk '{print $$2, $$3}' $$picks | grep -vxF -f <(sed -e 's/\#.*//' -e '/^ *$$/d' $(BUMP_MAP_LIST) | awk '{print $$2, $$3}') || true); \
+	  [ -z "$$missing" ] || { echo "ir_worst: $(BUMP_MAP_LIST) lacks the study's worst alignments on $$config: $$missing" >&2; status=1; }; \
 	done; \
 	exit $$status
