@@ -163,8 +163,9 @@ limits of ``signoff/elaenia_seq_eco.limits.toml`` and gives each locked corner
 inserted scan, allowances, crossings and goals are those of
 ``signoff/elaenia_seq.toml``. Both configurations include the same bump map,
 ``signoff/bumps_$bump_map.toml``, which ``make bump_maps`` writes. The centred
-map is the default, and ``-D bump_map=vss_worst`` or ``vdd_worst`` takes the
-worst offset of either rail.
+map is the default, and ``-D bump_map=vdd_1`` (or ``vdd_2``, ``vdd_3``,
+``vss_1`` to ``vss_3``) takes one of the worst alignments of either rail that
+``signoff/bump_maps.txt`` lists.
 
 The ``[frozen]`` table compares the ECO layout with ``build/pnr/final.def``
 and keeps ports, pins, pin order, outline, placement and clock tree. Logic and
