@@ -110,13 +110,17 @@ bump_maps:
 
 # sign-off ir at the study's worst alignments
 # Each layout's ir check runs once for each map but the centred one, which the
-# whole run reads, IR_WORST_JOBS runs at a time. signoff/bump_maps.txt must
-# name every alignment that the study picks on either layout.
+# whole run reads, IR_WORST_JOBS runs at a time. For every alignment that the
+# study picks on either layout, signoff/bump_maps.txt must name it or one less
+# than 2.5 um from it that the study reads at most IR_WORST_MARGIN points
+# lower: the frozen and ECO layouts differ a little in power, so their picks
+# can fall 0.05 or 0.1 um apart, where the drop differs by 0.001 points.
 IR_WORST_DIR ?= $(BUILD_DIR)/signoff/ir_worst
 IR_WORST_MAPS ?= $(filter-out centred,$(foreach map,$(BUMP_MAPS),$(firstword $(subst :, ,$(map)))))
 IR_WORST_CONFIGS ?= elaenia_seq elaenia_seq_eco
 IR_WORST_JOBS ?= 4
 IR_WORST_THREADS ?= 3
+IR_WORST_MARGIN ?= 0.01
 
 ir_worst:
 	@mkdir -p $(IR_WORST_DIR)
@@ -136,9 +140,8 @@ ir_worst:
 	  done; \
 	done; \
 	for config in $(IR_STUDY_LAYOUTS); do \
-	  picks=$(call ir_study_dir,$$config)/picks.txt; \
-	  if [ ! -s $$picks ]; then echo "ir_worst: $$picks not found, run make ir_study" >&2; status=1; continue; fi; \
-	  missing=$$(awk '{print $$2, $$3}' $$picks | grep -vxF -f <(sed -e 's/\#.*//' -e '/^ *$$/d' $(BUMP_MAP_LIST) | awk '{print $$2, $$3}') || true); \
-	  [ -z "$$missing" ] || { echo "ir_worst: $(BUMP_MAP_LIST) lacks the study's worst alignments on $$config: $$missing" >&2; status=1; }; \
+	  dir=$(call ir_study_dir,$$config); \
+	  python3 $(ROOT_DIR)/scripts/ir_study.py listed --list $(BUMP_MAP_LIST) --table $$dir/table.txt \
+	    --picks $$dir/picks.txt --margin $(IR_WORST_MARGIN) || { echo "ir_worst: $(BUMP_MAP_LIST) misses a worst alignment of $$config" >&2; status=1; }; \
 	done; \
 	exit $$status

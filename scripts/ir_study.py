@@ -4,7 +4,10 @@
 'shifts' writes the alignments of the study for a DEF's die. 'collect' reads
 the study's reports, fails on a missing, failed or unparsable run and on a
 drop over the limit, writes the table of every alignment, and names the worst
-alignments of each rail."""
+alignments of each rail. 'listed' holds a list of sign-off bump maps to a
+layout's table and picks: the list must name the centred map and, for each
+pick, the pick itself or an alignment closer than the picks' least distance
+that the study reads no more than a set margin below it."""
 
 import argparse
 import pathlib
@@ -176,6 +179,75 @@ def collect(args):
     print(f"ir_study: {len(rows)} alignments, every drop within {args.limit}%")
 
 
+def read_table(path):
+    drops = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#") or line.split()[0] == "shift_x":
+            continue
+        fields = line.replace("*", " ").split()
+        try:
+            if len(fields) != 8:
+                raise ValueError
+            x, y = round(float(fields[0]), 3), round(float(fields[1]), 3)
+            drops[(x, y)] = {"VDD": float(fields[4]), "VSS": float(fields[7])}
+        except ValueError:
+            sys.exit(f"ir_study: {path}:{number}: cannot parse '{line}'")
+    if not drops:
+        sys.exit(f"ir_study: {path} holds no alignment")
+    return drops
+
+
+def listed(args):
+    for path in (args.list, args.table, args.picks):
+        if not path.is_file():
+            sys.exit(f"ir_study: {path} not found")
+    table = read_table(args.table)
+    maps = {}
+    for number, line in enumerate(args.list.read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        try:
+            if len(fields) != 3:
+                raise ValueError
+            maps[fields[0]] = (round(float(fields[1]), 3), round(float(fields[2]), 3))
+        except ValueError:
+            sys.exit(f"ir_study: {args.list}:{number}: cannot parse '{line}'")
+    errors = []
+    if maps.get("centred") != (0.0, 0.0):
+        errors.append("the list has no map 'centred 0 0'")
+    for name, (x, y) in maps.items():
+        if name != "centred" and (x, y) not in table:
+            errors.append(f"{name} at {x:g} {y:g} is not an alignment of the study")
+    picks = []
+    for number, line in enumerate(args.picks.read_text().splitlines(), 1):
+        fields = line.split()
+        try:
+            if len(fields) != 5 or fields[0][:4] not in ("vdd_", "vss_"):
+                raise ValueError
+            picks.append((fields[0][:3].upper(), float(fields[1]), float(fields[2]), float(fields[3])))
+        except ValueError:
+            sys.exit(f"ir_study: {args.picks}:{number}: cannot parse '{line}'")
+    if not picks:
+        sys.exit(f"ir_study: {args.picks} names no alignment")
+    for net, x, y, pct in picks:
+        near = [(name, drops) for name, drops in ((name, table.get(at)) for name, at in maps.items())
+                if drops and name != "centred"
+                and abs(maps[name][0] - x) < args.apart and abs(maps[name][1] - y) < args.apart]
+        if not any(drops[net] >= pct - args.margin for _, drops in near):
+            errors.append(f"no listed map within {args.apart:g} um of the {net} pick at {x:g} {y:g} "
+                          f"({pct:.3f}%) reads within {args.margin:g} points of it")
+        else:
+            names = ", ".join(name for name, drops in near if drops[net] >= pct - args.margin)
+            print(f"ok    {net} pick at {x:g} {y:g} ({pct:.3f}%): {names}")
+    for error in errors:
+        print(f"FAIL  {error}")
+    if errors:
+        sys.exit(f"ir_study: {len(errors)} failures")
+    print(f"ir_study: {args.list} covers the {len(picks)} picks of {args.picks}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -194,8 +266,16 @@ def main():
     gather.add_argument("--apart", type=float, default=2.5, help="least distance between named alignments, um")
     gather.add_argument("--table", type=pathlib.Path, required=True)
     gather.add_argument("--picks-out", type=pathlib.Path, required=True)
+    check = commands.add_parser("listed", help="hold a list of bump maps to a layout's picks")
+    check.add_argument("--list", type=pathlib.Path, required=True, help="bump maps: name, shift x, shift y")
+    check.add_argument("--table", type=pathlib.Path, required=True, help="the layout's table of the study")
+    check.add_argument("--picks", type=pathlib.Path, required=True, help="the layout's picks of the study")
+    check.add_argument("--apart", type=float, default=2.5, help="least distance between named alignments, um")
+    check.add_argument("--margin", type=float, default=0.01, help="points that a listed map may read below a pick")
     args = parser.parse_args()
-    if args.command == "shifts":
+    if args.command == "listed":
+        listed(args)
+    elif args.command == "shifts":
         if not args.def_file.is_file():
             sys.exit(f"ir_study: {args.def_file} not found")
         write_shifts(args)

@@ -2,7 +2,9 @@
 # The study's collector must pass on good runs and fail on a failed or
 # unfinished run, an unparsable line, a missing or unexpected alignment, a rail
 # without a bump and a drop over the limit. Its alignments must include the
-# shifts at which a pad reaches a die edge.
+# shifts at which a pad reaches a die edge. A list of sign-off bump maps must
+# fail without the centred map, with an alignment that the study did not
+# solve, and where no listed map lies near a pick and reads nearly as high.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -90,5 +92,43 @@ if python3 "$root/scripts/ir_study.py" shifts "$work/nodie.def" --out "$work/nod
 else
   echo "ok    no_die: the alignments need a die"
 fi
+
+# list of sign-off bump maps
+listed() {
+  printf '%s\n' "$2" | tr '|' '\n' > "$work/$1.list"
+  python3 "$root/scripts/ir_study.py" listed --list "$work/$1.list" --table "$cases/near_table.txt" \
+    --picks "$cases/near_picks.txt" > "$work/$1.log" 2>&1
+}
+
+expect_listed_failure() {
+  if listed "$1" "$2"; then
+    echo "FAIL  $1: the list passed"
+    failed=$((failed + 1))
+  elif grep -qF -- "$3" "$work/$1.log"; then
+    echo "ok    $1: the list failed"
+  else
+    echo "FAIL  $1: no line '$3'"
+    cat "$work/$1.log"
+    failed=$((failed + 1))
+  fi
+}
+
+for case in "listed_exact|centred 0 0|vdd_1 3.12 20|vss_1 28.12 46.4" "listed_near|centred 0 0|vdd_1 3.17 20|vss_1 28.12 46.4"; do
+  name=${case%%|*}
+  if listed "$name" "${case#*|}"; then
+    echo "ok    $name: the list passed"
+  else
+    echo "FAIL  $name: the list failed"
+    cat "$work/$name.log"
+    failed=$((failed + 1))
+  fi
+done
+expect_listed_failure listed_low "centred 0 0|vdd_1 3.12 21.5|vss_1 28.12 46.4" \
+  "FAIL  no listed map within 2.5 um of the VDD pick at 3.12 20 (2.879%) reads within 0.01 points of it"
+expect_listed_failure listed_missing "centred 0 0|vdd_1 3.12 20" \
+  "FAIL  no listed map within 2.5 um of the VSS pick at 28.12 46.4"
+expect_listed_failure listed_no_centred "vdd_1 3.12 20|vss_1 28.12 46.4" "FAIL  the list has no map 'centred 0 0'"
+expect_listed_failure listed_unknown "centred 0 0|vdd_1 3.12 20|vss_1 28.12 46.4|vss_2 28.12 45" \
+  "FAIL  vss_2 at 28.12 45 is not an alignment of the study"
 
 exit $failed
