@@ -70,8 +70,11 @@ set pdn(margin_via_pitch) 3.0
 set pdn(window_m5) {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6}
 set pdn(fifo_m5) {-width 0.12 -spacing 0.264 -pitch 1.536 -offset 0.12}
 set pdn(fifo_m6) {-width 0.16 -spacing 0.224 -pitch 3.072 -offset 0.352}
-# Over the FIFO macros M7 takes the macros' current north and south.
-set pdn(fifo_m7) {-width 1.0 -spacing 0.392 -pitch 2.784 -offset 0.3}
+# Over the FIFO macros M7 takes the macros' current north and south. The deck
+# allows M7 0.64 um wide at most (M7.W.2), and the widest M7 on the layer's
+# width grid below that is 0.544 um, so the straps are that wide at 1.536 um,
+# nearly as much metal as 1.0 um straps at 2.784 um.
+set pdn(fifo_m7) {-width 0.544 -spacing 0.224 -pitch 1.536 -offset 0.3}
 # The stock via arrays on V6 and V8 break the deck's cut spacing.
 set pdn(cut_pitch_m6_m7) {0.34 0.08}
 set pdn(cut_pitch_m8_m9) 0.114
