@@ -88,6 +88,9 @@ ci-signoff:
 # the ECO and the hand-off views are built from it and the ECO is signed off
 # under the updated kit, then the project's own checks run on both layouts,
 # and the equivalence tool proves the routed and the ECO netlists.
+# The IR study runs on the frozen layout only: the ECO keeps its grid and
+# placement, and the study picked the same alignments on both layouts when it
+# ran on both ('make ir_study' still does). Sign-off's ir runs on both.
 # Every part runs even when an earlier one fails, and the exit is zero only
 # when both verdicts are SIGNOFF PASS and every own check passes.
 FINAL_NETLIST = $(RESULTS_DIR)/6_route.v
@@ -119,8 +122,8 @@ signoff: final
 	done; \
 	$(call own_check,equivalence EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_route); \
 	$(call own_check,equivalence EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_eco); \
-	$(call own_check,ir_study); \
-	$(call own_check,ir_worst); \
+	$(call own_check,ir_study IR_STUDY_LAYOUTS=elaenia_seq); \
+	$(call own_check,ir_worst IR_STUDY_LAYOUTS=elaenia_seq); \
 	for netlist in $(FINAL_NETLIST) $(ECO_NETLIST); do \
 	  python3 scripts/check_targets.py --netlist $$netlist || status=1; \
 	done; \
