@@ -71,13 +71,14 @@ Abutment and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
 
 The M8 supply straps run the full width of the die and end on the west and
-east edges, VDD centred at y = 5.86 + 5.4 *k* um and VSS at 3.16 + 5.4 *k* um,
-1.6 um wide. A neighbour that abuts either edge must continue them on the same
-nets or keep its own M8 clear of the edge by the wide-metal spacing.
+east edges, VDD centred at y = 6.16 + 6.0 *k* um and VSS at 3.16 + 6.0 *k* um,
+2.0 um wide. A neighbour that abuts either edge must continue them on the same
+nets or keep its own M8 clear of the edge by the wide-metal spacing of 1 um.
 
-A VDD strap on M9 runs in the east margin at x = 189.15 um, 1.6 um wide, so it
-ends 0.4 um from the east edge. A neighbour that abuts the east edge must keep
-its M9 0.6 um clear of the edge, because wide M9 needs 1 um of spacing. The
+In the east margin, from x = 186.24 um to the east edge, M9 runs east over
+each M8 strap of both nets, 2.0 um wide and joined to the strap below, and
+ends on the east edge. A neighbour that abuts the east edge must continue
+these on the same nets or keep its own M9 1 um clear of the edge. The
 north and south edges need no keep-out beyond the abstract.
 
 Macros
@@ -161,10 +162,10 @@ hang on the register tree, so they take part in the figures below.
 .. csv-table::
    :header: clock, corner, min latency (ps), max latency (ps), skew (ps), mean register arrival (ps)
 
-   ``clk``, SS, 221.6, 287.9, 66.3, 256.7
-   ``clk``, FF, 132.9, 170.7, 37.7, 151.3
-   ``apb_pclk``, SS, 64.1, 76.9, 12.8, 70.4
-   ``apb_pclk``, FF, 37.2, 45.0, 7.8, 41.1
+   ``clk``, SS, 223.9, 291.3, 67.4, 259.0
+   ``clk``, FF, 134.4, 172.2, 37.8, 152.6
+   ``apb_pclk``, SS, 64.6, 77.5, 12.9, 71.0
+   ``apb_pclk``, FF, 37.5, 45.3, 7.8, 41.4
 
 Latency runs from the clock pin to the register and macro clock pins, the
 minimum with the 5% early derate and the maximum with the 5% late one, so the
@@ -172,8 +173,9 @@ skew holds the derate spread too. The top's clock tree must clock the
 neighbours' port registers at the arrival on the block's clock pin plus its
 mean register arrival. The figures are the flow's final report on the ECO
 layout under the updated kit, one corner at a time
-(``build/eco/eco_read/7_final_timing.rpt``, run r12). The sign-off command
-read the same mean arrivals to within 1 ps.
+(``build/eco/eco_read/7_final_timing.rpt``, rising edges, run r17). Run r12
+found the sign-off command's mean arrivals within 1 ps of the flow's; run r17
+did not compare them.
 
 In shift mode both clocks run at 5 ns, in phase, from the tester. The clock
 gates pass the clock while ``scan_en`` is high, and the tree reads the same
@@ -216,54 +218,53 @@ stage.
 Power
 -----
 
-The block has one supply, VDD and VSS. Its supply pins are the M9 straps,
-vertical, 1.6 um wide at a 5.4 um pitch for each net (VDD from x = 6.94 to
-185.14 um, VSS from 4.24 to 182.44 um), and the M8 straps described under
-Abutment and keep-out. The east margin strap is part of the VDD net but not
-of its pin. In the workload the block draws 96.9 mW at TT, 74.4 mW of it in
-the macros by their typical views (sign-off run r11), so the figure is an
-estimate.
+The block has one supply, VDD and VSS. Its supply pins are the M9 straps:
+upright, 2.0 um wide at a 6.0 um pitch for each net (VDD from x = 6.24 to
+182.24 um, VSS from 3.24 to 185.24 um, by their outer edges), and in the east
+margin, from x = 186.24 um to the east edge, M9 over each M8 strap (section
+Abutment and keep-out). In the workload the block draws 96.9 mW at TT, 74.4
+mW of it in the macros by their typical views and the specification's 3 mW a
+macro (sign-off run r17), so the figure is an estimate.
 
 The grid is designed for the chip's bumps on M9. Each rail has a bump every
 50 um in x and y, the VSS map is offset from the VDD map by 25 um in both
 directions, and each bump is a 16 um square pad that feeds every strap of its
 net under it. Centred on the die, the map puts a VDD bump at (95.175, 63.45)
-um, and 12 VDD and 8 VSS bumps feed the block. The pads of the east VDD column
-lie mostly beyond the die and feed the east margin strap. The chip's bump map
-must give each rail this pitch and pad size or better, and a pad that overlaps
-the block's edge must connect to the straps under it. The map need not be
-centred on the block.
+um, and 12 VDD and 8 VSS bumps feed the block. A pad over the east edge feeds
+both nets through the east margin's M9. The chip's bump map must give each
+rail this pitch and pad size or better, and a pad that overlaps the block's
+edge must connect to the straps under it. The map need not be centred on the
+block: the block holds the limit at every alignment that sign-off read, and
+the IR study reads every alignment it solves within it.
 
 .. csv-table::
-   :header: bump map, VDD drop, VSS drop, source
+   :header: bump map, shift (um), VDD frozen, VDD ECO, VSS frozen, VSS ECO, VDD study, VSS study
 
-   "centred on the die", "1.32% (9.2 mV)", "1.15% (8.1 mV)", "sign-off, frozen and ECO layouts, run r13"
-   "worst VDD offset, (2, 31.69) um, 6 VDD bumps", "2.95% (20.6 mV)", "0.89% (6.2 mV)", "sign-off, frozen and ECO layouts, run r14"
-   "worst VSS offset, (21.7, 6.69) um, 6 VSS bumps", "1.01% (7.1 mV)", "**3.84% (26.9 mV)**", "sign-off, frozen and ECO layouts, run r14"
-   "centred on the die", "1.59% (10.0 mV)", "1.36% (8.6 mV)", "floorplan estimate, run r10"
-   "worst VDD offset, (2, 31.69) um", "2.20% (13.9 mV)", "", "floorplan estimate, run r10"
-   "worst VSS offset, (21.7, 6.69) um", "", "2.60% (16.4 mV)", "floorplan estimate, run r10"
+   "centred", "(0, 0)", "1.35% (9.5 mV)", "1.35% (9.5 mV)", "1.07% (7.5 mV)", "1.07% (7.5 mV)", "1.33%", "1.07%"
+   "vdd_1", "(3.12, 20)", "2.94% (20.6 mV)", "2.94% (20.6 mV)", "0.69% (4.8 mV)", "0.69% (4.8 mV)", "2.92%", "0.69%"
+   "vdd_2", "(3.12, 28.5)", "2.72% (19.0 mV)", "2.72% (19.0 mV)", "0.72% (5.0 mV)", "0.72% (5.1 mV)", "2.70%", "0.71%"
+   "vdd_3", "(3.12, 10)", "2.69% (18.8 mV)", "2.69% (18.8 mV)", "0.72% (5.0 mV)", "0.72% (5.0 mV)", "2.67%", "0.72%"
+   "vss_1", "(28.12, 46.4)", "0.74% (5.2 mV)", "0.76% (5.3 mV)", "2.41% (16.8 mV)", "2.41% (16.8 mV)", "0.74%", "2.41%"
+   "vss_2", "(28.12, 0)", "0.78% (5.4 mV)", "0.79% (5.5 mV)", "2.31% (16.2 mV)", "2.31% (16.2 mV)", "0.78%", "2.31%"
+   "vss_3", "(28.12, 3.5)", "0.76% (5.3 mV)", "0.77% (5.4 mV)", "2.24% (15.7 mV)", "2.24% (15.7 mV)", "0.75%", "2.24%"
 
-The limit is 3% of 0.63 V on each rail. The sign-off figures are the static
-drop with the workload's power and the bump pads of the map as sources, read
-by sign-off's ir check (``make ir_worst`` for the two offsets, which selects
-the map with ``-D bump_map``). The floorplan estimate spreads the logic's
-66.6 mW evenly over the rows and puts 3 mW in each macro. It reads about 0.3
-points above sign-off with the centred map, but 0.75 (VDD) and 1.24 (VSS)
-points below it at the worst offsets, because there the six FIFO macros at
-the east edge lie 35 to 45 um from the nearest bump of the rail. The offsets
-come from that estimate repeated with the map moved over one pitch (264 maps,
-``make ir_offsets``), with the windows in which a rail loses a bump column or
-row sampled more finely.
+The sign-off figures are from run r17 on both layouts; the study figures
+are ``make ir_study`` on the frozen layout in the same run.
 
-At the worst VSS offset the VSS drop is 3.84%, over the limit on both
-layouts. No VSS bump then lies east of x = 145 um, so the macros' current
-reaches the feeds over M8 and M9 alone. The grid is unchanged in this
-release, and the item stands open. Sign-off has read only these two offsets
-and the centred map, whose VSS column at x = 166 to 177 um feeds the east
-edge. Until the item is closed, chip integration must confirm the drop at the
-offset of its own bump map. The VDD drop at its worst offset leaves only 0.05
-points.
+The limit is 3% on each rail. Sign-off's ir check reads the static drop with
+the workload's power at TT and the bump pads of the map as sources, as a
+share of the 0.7 V supply of that corner. ``make ir_study`` solves the same
+drop at 374 alignments of the map on the routed layout (a grid of 5 um in x
+and 10 um in y, and every shift at which a pad reaches a die edge), and
+sign-off reads the three worst of each rail and the centred map on both
+layouts (``make ir_worst``, which selects the map with ``-D bump_map``). The
+worst alignments are those at which the east VDD column has just left the
+die and a VDD row the north edge, or a VSS column and row the same, so that
+the six FIFO macros at the east edge lie about 34 um from the nearest pad of
+the rail in x and y. Probes between the study's points, on the first routed
+layout of this grid, read up to 0.08 points above its worst (run r16), and
+alignments that neither solved are not bounded. In a hierarchy the drop of
+the chip's own grid adds to the block's.
 
 Kit update
 ----------
@@ -375,35 +376,38 @@ at SS read the same with and without the change.
 Sign-off coverage
 -----------------
 
-Release 1.0.1 is signed off by run r15 (section Status of the README). Two
-of the sign-off command's notes bear on the hand-off.
+Release 1.1 is signed off by run r17 (section Status of the README). Two of
+the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
-run, drawn by the seed. The ECO layout, which is the GDS handed off, was
-checked with five further seeds (``make drc_draws``, run r14). Together
-with the whole run's draw they covered 155 of the 260 windows and found no
-marker beyond the rules that stock blocks break too. The other 105 windows
-were not checked.
+run, drawn by the seed. On this release's layouts it ran on 52 windows of
+each and found no marker beyond the rules that stock blocks break too. The
+further draws on the ECO layout (``make drc_draws``) had not ended when the
+release's record was written, so the other windows are not checked on this
+grid. On release 1.0.1's ECO layout six draws had covered 155 windows
+(run r14).
 
-Its equivalence check of the RTL with the netlist leaves register compare
-points to 20,000 random cycles, ``u_trim.s6_records[1]`` in the ECO run and
-``u_trim.s6_records[1]`` and ``[2]`` in the frozen run. The
-equivalence tool proves the routed and the ECO netlists equal to the RTL as a
-whole, at all 390 outputs and 1,176 macro input pins with ``scan_en`` at 0,
-and ``make signoff`` runs both proofs. That settles the point at every output
-and macro pin that it reaches, but the register is not compared one to one
-with the RTL's: a run that pairs registers found no partner by name and ended
-without an answer.
+Its equivalence check of the RTL with the netlist leaves the register
+compare point ``u_trim.s6_records[1]`` to 20,000 random cycles in both runs.
+The equivalence tool proves the routed and the ECO netlists equal to the RTL
+as a whole, at all 390 outputs and 1,176 macro input pins with ``scan_en`` at
+0, and ``make signoff`` runs both proofs. That settles the point at every
+output and macro pin that it reaches, but the register is not compared one
+to one with the RTL's: a run that pairs registers found no partner by name
+and ended without an answer.
 
 Open items
 ----------
 
-* With the bump map at the worst VSS offset, the VSS drop is 3.84%, over
-  the 3% limit (section Power). Only the centred map and the two worst
-  offsets of the estimate were read by sign-off.
-* The register compare points ``u_trim.s6_records[1]`` and ``[2]`` are
-  proved only as part of the whole design, not register by register
-  (section Sign-off coverage).
+* Sign-off has read the IR drop at the centred map and the three worst
+  alignments of each rail in the IR study only (section Power). Probes
+  between the study's alignments read up to 0.08 points above its worst.
+* The IR drop is read at TT power as a share of 0.7 V. At the SS supply of
+  0.63 V the same 3% would be 18.9 mV, and the worst VDD drop at TT power is
+  above that; the drop at SS power was not computed.
+* The register compare point ``u_trim.s6_records[1]`` is proved only as part
+  of the whole design, not register by register (section Sign-off
+  coverage).
 * Scan capture is neither timed nor simulated. ``scan_en`` is held constant
   in each mode, so its change between shift and capture has no timing.
 * The written shift constraints were checked in OpenSTA only, with the clock

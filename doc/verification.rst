@@ -116,20 +116,44 @@ Known weaknesses
 * The kit update is tested on the installed kit's own Liberty files and on
   the cases of its bad-input test. A cell whose function the parser cannot
   read stops the update, so a new cell family would need the parser extended.
-* The IR study with the bump map shifted uses the floorplan estimate, with the
-  logic's power spread evenly, and samples offsets 2.5 um apart in x and 5 um
-  in y with the critical windows refined. It reads about 0.3 points above
-  sign-off at the centred map but 0.75 to 1.24 points below it at the two
-  worst offsets (run r14), so it ranks offsets without bounding them. Sign-off's
-  drop check was run at the centred map and those two offsets only.
+* The floorplan IR estimate (``make ir_offsets``) spreads the logic's power
+  evenly and does not bound sign-off's drop: on the grid of run r16 it reads
+  at most 1.65% VDD and 1.58% VSS, where the routed study reads 2.88% and
+  2.41%. The routed study (``make ir_study``) solves the drop in OpenROAD with
+  sign-off's power table and resistances at 374 alignments: a grid of 5 um in
+  x and 10 um in y, and the shifts at which a pad of either rail reaches a die
+  edge, with 0.05 um either side. Alignments between those points are not
+  solved. On the release 1.0.1 ECO layout it read within 0.13 points of
+  sign-off at the three maps that sign-off read there, lower at the centred
+  map (run r16). Sign-off's ir check is run at the centred map and the three
+  worst alignments of each rail in the study only. The list of those maps is
+  held to each layout's worst alignments with a margin of 0.01 points
+  (``make ir_worst``), so sign-off may read a map next to the study's worst
+  one rather than the worst one itself.
+* Sign-off reads the drop with the power of its TT corner and as a share of
+  0.7 V. At SS the limit of 3% would be 18.9 mV; the worst VDD drop of the
+  study at TT power is 20.2 mV. The drop at SS power was not computed.
 * The hand-off SDC check times the written and the committed constraints in
   two OpenSTA sessions with the same inputs, not in one, and only at SS and
   FF. In shift mode it removes the clock gates' conditional clock arcs from a
   copy of the Liberty, without which OpenSTA passes no rising edge through a
   gate with ``scan_en`` at 1.
 * The router session that writes the FF timing model, whose SDC has no port
-  drivers, reads a worst hold slack of -1.58 ps (runs r13 and r15), where
-  sign-off with the drivers reads +7.8 ps. That path was not examined.
+  drivers, reads a worst hold slack of -1.11 ps on the layout of run r17
+  (-1.58 ps in runs r13 and r15), on the same path in both: ``in_raw[62]``
+  through the hold buffer ``rebuffer4800`` to ``u_intake.skid1[62]``, func
+  mode. With no driver the port's slew is 0, so the path arrives a few ps
+  early; sign-off, with the drivers, reads +13.28 ps on it on the ECO layout
+  and +10.45 ps on the frozen one (run r17). The model's hold arc of
+  ``in_raw[62]`` against ``clk`` at FF is right for this path: at zero slews
+  its fall constraint is 131.20 ps, which is the register's clock latency in
+  the session (161.47 ps) plus its hold time (2.89 ps) less the path's delay
+  (33.15 ps), to the rounding. The model holds neither the port delay nor the
+  clock uncertainty, so a top that adds the reference register's latency
+  (138.09 ps) and 8 ps of uncertainty reads the session's -1.11 ps. The
+  session's log now prints its worst hold path for each corner. Only this
+  pin's arcs were held against a path of the session; the views check tests
+  the models' pins, arcs and conditions, not their values.
 * The DRC window count names each window by the square that holds most of
   its shapes, which depends on the cut's margin being small against the
   window.

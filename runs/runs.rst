@@ -161,3 +161,21 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (deck)
      - 8,494 frozen, 8,796 ECO
+   * - r16 power grid for every bump alignment: routed IR study, grid change, FIFO M7 within the deck's width
+     - 6ae2e1a to 4417ad7
+     - routed (flow), IR study on both layouts
+     - +83.8 (flow, frozen), +70.3 (flow, ECO)
+     - 0
+     - +5.6 frozen, +8.1 ECO, at FF (flow)
+     - 0
+     - 0 (router)
+     - 
+   * - r17 whole sign-off, frozen and ECO, clean build, then --release (release 1.1)
+     - 4417ad7
+     - sign-off, IR at six bump maps and release bars, SIGNOFF PASS for both
+     - +94.7 frozen, +84.7 ECO
+     - 0
+     - +4.6 frozen, +8.5 ECO, at FF
+     - 0
+     - 0 (deck)
+     - 8,486 frozen, 8,787 ECO

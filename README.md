@@ -21,13 +21,12 @@ chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below is from run r15: `make signoff` on a fresh clone of commit
-5e37532 (release 1.0.1) with an empty build folder, which gave SIGNOFF PASS
+Every figure below is from run r17: `make signoff` on a fresh clone of commit
+4417ad7 (release 1.1) with an empty build folder, which gave SIGNOFF PASS
 for the frozen design (`elaenia_seq`, installed kit) and for the ECO
-(`elaenia_seq_eco`, updated kit) with every own check passing. The IR drop at
-the worst bump offsets and the further DRC windows are from run r14, on the
-same layouts (the DEF files of r14 and r15 are equal). Earlier figures are
-kept in `runs/`.
+(`elaenia_seq_eco`, updated kit), and ran every own check, sign-off's IR
+check at every bump map of `signoff/bump_maps.txt` on both layouts among
+them. The run took 9,722 s and exited 0. Earlier figures are kept in `runs/`.
 
 | target | limit | frozen | ECO, updated kit |
 |---|---|---|---|
@@ -36,19 +35,24 @@ kept in `runs/`.
 | size | about 50,000 cells | 49,572 cells, 12,414 flops (SLOTS = 4) | same netlist |
 | outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | unchanged |
 | starting utilization | 53% | 52.99% | |
-| setup, both modes, SS/TT/FF | met | +78.3 ps (func, SS) | +76.1 ps (func, SS) |
-| hold, both modes, SS/TT/FF | met | +7.1 ps (FF) | +7.8 ps (FF) |
-| clock skew at clk port registers | 50 ps | 8.1 ps at SS | 8.5 ps at SS |
-| SLVT share | at most 35% of cells | 5.7% | 5.6% |
+| setup, both modes, SS/TT/FF | met | +94.7 ps (func, SS) | +84.7 ps (func, SS) |
+| hold, both modes, SS/TT/FF | met | +4.6 ps (FF) | +8.5 ps (FF) |
+| clock skew at clk port registers | 50 ps | 8.3 ps at SS | 8.8 ps at SS |
+| SLVT share | at most 35% of cells | 6.1% (3,913 of 64,092) | 6.1% (4,151 of 68,358) |
 | scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | all shift through |
-| static IR drop, centred bump map | 3% per rail | 1.32% VDD, 1.15% VSS | 1.32% VDD, 1.15% VSS |
-| static IR drop, bump map at the worst offset of each rail | 3% per rail | 2.95% VDD at (2, 31.69) um; **3.84% VSS at (21.7, 6.69) um, not met** | 2.95% VDD; **3.84% VSS, not met** |
+| static IR drop, centred bump map | 3% per rail | 1.35% VDD, 1.07% VSS | 1.35% VDD, 1.07% VSS |
+| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 2.94% VDD, 0.69% VSS | 2.94% VDD, 0.69% VSS |
+| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 2.72% VDD, 0.72% VSS | 2.72% VDD, 0.72% VSS |
+| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 2.69% VDD, 0.72% VSS | 2.69% VDD, 0.72% VSS |
+| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.74% VDD, 2.41% VSS | 0.76% VDD, 2.41% VSS |
+| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.78% VDD, 2.31% VSS | 0.79% VDD, 2.31% VSS |
+| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.76% VDD, 2.24% VSS | 0.77% VDD, 2.24% VSS |
 | power (workload, TT) | | 96.9 mW (74.4 mW in the macros, an estimate) | 97.3 mW |
-| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 155 of 260 windows over six draws; 0 shorts, 0 opens |
+| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 52 of 260 windows; 0 shorts, 0 opens |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same |
 | mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same |
-| banned cells after the kit update | none | | 0 (4,051 replaced by 8,313 cells) |
-| other instances changed by the ECO | at most 3% | | 0 of 67,300 (0.00%) |
+| banned cells after the kit update | none | | 0 (4,050 replaced by 8,316 cells, 1 SLVT flip-flop swapped to LVT) |
+| other instances changed by the ECO | at most 3% | | 0 of 67,253 (0.00%) |
 | macros, pins, outline moved by the ECO | none | | none |
 
 ## Building
@@ -63,22 +67,23 @@ kept in `runs/`.
 | `make check_layout` | the placed design held to the floorplan and scan targets |
 | `make final` | clock tree, routing, extraction, GDS and the layout picture |
 | `make ir_offsets` | the floorplan IR estimate with the bump map shifted over one pitch |
-| `make bump_maps` | the sign-off bump maps: centred, and the worst offset of each rail |
-| `make ir_worst` | sign-off's IR check on both layouts with the bump map at each worst offset |
+| `make ir_study` | the IR drop of both routed layouts at 374 alignments of the bump map, with sign-off's workload power, and the three worst alignments of each rail |
+| `make bump_maps` | the sign-off bump maps that `signoff/bump_maps.txt` lists: centred, and the three worst alignments of each rail |
+| `make ir_worst` | sign-off's IR check on both layouts at each of those alignments but the centred one, which the whole runs read |
 | `make eco` | the kit update into `build/eco/asap7` and the ECO on the frozen routed database |
 | `make handoff` | GDS, netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, and the SDC of each mode with its port budgets resolved, into `build/handoff`, then the checks of the views and of the SDC |
 | `make check_handoff_sdc` | the hand-off SDC read in OpenSTA alone, and its slack against the committed SDC's |
 | `make handoff_views` | copies the abstract and the timing models into `views/` |
 | `make check_eco` | the ECO held to its targets against the frozen layout |
 | `make drc_draws` | sign-off's DRC on the ECO layout with five further seeds, and the count of windows covered |
-| `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, and every own check; exits 0 only on SIGNOFF PASS for both with every own check passing |
+| `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, and every own check, among them the IR study on the frozen layout and sign-off's IR check at every listed bump map on both layouts; exits 0 only on SIGNOFF PASS for both with every own check passing |
 
 `make ci` runs the model tests, `signoff run signoff/elaenia_seq.toml --only
 lock,design,bench,mutants`, the flow through global placement (which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the layout check and its bad-input test, the
-bad-input tests of the IR, ECO, view, hand-off SDC, DRC window and
-kit-update checks, the equivalence check of the placed netlist and the early
+bad-input tests of the IR estimate, the IR study, and the ECO, view, hand-off
+SDC, DRC window and kit-update checks, the equivalence check of the placed netlist and the early
 sign-off checks.
 
 Stages are redone when the content of their inputs changes. Each layout
@@ -120,27 +125,28 @@ integration needs.
 
 ## Status
 
-Release 1.0.1 is commit 5e37532, signed off by run r15: SIGNOFF PASS for the
-frozen design under the installed kit and for the ECO under the late kit
-release, from one clean build, with every own check passing, and SIGNOFF
-PASS again for both under `signoff run --release` on the same build. The
-frozen and ECO layouts are those of release 1.0 (b6587f4), DEF for DEF. The
-RTL is frozen (RTL of 9d6d498).
+Release 1.1 is commit 4417ad7. Run r17 built it from an empty build folder
+and gave SIGNOFF PASS for the frozen design under the installed kit and for
+the ECO under the late kit release. `signoff run --release` then gave SIGNOFF PASS for both on the same build, at the same commit, one at a time. The RTL is frozen (RTL
+of 9d6d498); release 1.1 changes the power grid only (run r16), so that the
+block holds the IR limit at every alignment of the chip's bump array that
+sign-off read.
 
-One item is open in `signoff/pending`: with the bump map at the worst VSS
-offset of the IR study, sign-off's IR check reads 3.84% on VSS, over the 3%
-limit (`make ir_worst`, run r14). The grid is unchanged in this release, and
-chip integration must confirm the drop at the offset of its own bump map.
+`signoff/pending` is empty.
 
 Open:
 
-- Sign-off has read the IR drop with the centred map and the two worst
-  offsets of the floorplan estimate only; at other offsets the figures are
-  estimates.
-- Sign-off's DRC has covered 155 of the ECO layout's 260 windows over six
-  draws, and 52 of the frozen layout's.
-- The register compare points `u_trim.s6_records[1]` (both layouts) and
-  `[2]` (frozen) rest on random cycles in sign-off's own check; the
+- Sign-off's IR check has read the centred map and the three worst
+  alignments of each rail in the IR study; elsewhere the figures are the
+  study's, which solves 374 alignments, and probes between its points read
+  up to 0.08 points more (run r16). The worst VDD drop, 2.94%, is above the
+  2.7% that the grid was aimed at.
+- Sign-off's DRC has covered 52 of the 260 windows of each layout of this
+  release. The five further draws on the ECO layout (`make drc_draws`) were
+  started and had not ended when this README was written, so the other windows
+  are not checked on this grid.
+- The register compare point `u_trim.s6_records[1]` rests on random cycles
+  in sign-off's own check on both layouts; the
   equivalence tool proves the routed and ECO netlists equal to the RTL as a
   whole, but not register by register.
 - Scan capture is neither timed nor simulated; the scan check shifts only.
