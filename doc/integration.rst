@@ -381,11 +381,10 @@ the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
 run, drawn by the seed. On the ECO layout, which is the GDS handed off, the
-whole run's draw and two further seeds (``make drc_draws``) covered 113 of
+whole run's draw and five further seeds (``make drc_draws``) covered 156 of
 the 260 windows and found no marker beyond the rules that stock blocks break
-too; on the frozen layout the whole run covered 52. Seeds 3 to 5 had not
-ended when this was written, so the other 147 windows are not checked on
-this grid.
+too; on the frozen layout the whole run covered 52. The other windows are
+not checked on this grid.
 
 Its equivalence check of the RTL with the netlist leaves the register
 compare point ``u_trim.s6_records[1]`` to 20,000 random cycles in both runs.

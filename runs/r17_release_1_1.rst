@@ -225,10 +225,9 @@ The whole runs and the release runs drew the same 52 of the 260 windows on
 each layout and found no marker beyond the rules that stock blocks break too
 (86,645 markers in 14 such rules on the frozen layout, 87,273 on the ECO).
 ``make drc_draws`` (five further seeds on the ECO layout) ran in the working
-build on the same ECO layout (equal DEF). Seeds 1 and 2 passed with no
-judged marker; with the whole run's draw they covered 113 of the 260
-windows (``scripts/drc_windows.py``). Seeds 3 to 5 were started again with
-five jobs each and had not ended when this record was written, so 147
-windows are not checked on this grid. Of the first layout of the
+build on the same ECO layout (equal DEF). Seeds 1 to 5 passed with no judged
+marker; with the whole run's draw they covered 156 of the 260 windows
+(``scripts/drc_windows.py``: 52, then 35, 26, 17, 15 and 11 new windows).
+Of the first layout of the
 grid, with 1.0 um FIFO M7, seed 1 found 10 M7.W.2 markers and seed 2 none;
 that layout is no longer the release.

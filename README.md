@@ -48,7 +48,7 @@ them. The run took 9,722 s and exited 0. Earlier figures are kept in `runs/`.
 | static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.78% VDD, 2.31% VSS | 0.79% VDD, 2.31% VSS |
 | static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.76% VDD, 2.24% VSS | 0.77% VDD, 2.24% VSS |
 | power (workload, TT) | | 96.9 mW (74.4 mW in the macros, an estimate) | 97.3 mW |
-| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 113 of 260 windows over three draws; 0 shorts, 0 opens |
+| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 156 of 260 windows over six draws; 0 shorts, 0 opens |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same |
 | mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same |
 | banned cells after the kit update | none | | 0 (4,050 replaced by 8,316 cells, 1 SLVT flip-flop swapped to LVT) |
@@ -141,10 +141,9 @@ Open:
   study's, which solves 374 alignments, and probes between its points read
   up to 0.08 points more (run r16). The worst VDD drop, 2.94%, is above the
   2.7% that the grid was aimed at.
-- Sign-off's DRC has covered 113 of the ECO layout's 260 windows on this
-  grid (the whole run's draw and seeds 1 and 2 of `make drc_draws`, no
-  marker), and 52 of the frozen layout's. Seeds 3 to 5 had not ended when
-  this README was written, so the other 147 windows are not checked.
+- Sign-off's DRC has covered 156 of the ECO layout's 260 windows on this
+  grid (the whole run's draw and seeds 1 to 5 of `make drc_draws`, no
+  marker), and 52 of the frozen layout's; the other windows are not checked.
 - The register compare point `u_trim.s6_records[1]` rests on random cycles
   in sign-off's own check on both layouts; the
   equivalence tool proves the routed and ECO netlists equal to the RTL as a
