@@ -3,6 +3,7 @@
   "files": [
     "rtl/seq_sync.v",
     "rtl/seq_clock_gate.v",
+    "rtl/seq_macro_clock_gate.v",
     "rtl/seq_sram_sp256x64.v",
     "rtl/seq_sram_tp128x64.v",
     "rtl/seq_intake.v",

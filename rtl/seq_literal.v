@@ -53,39 +53,43 @@ module seq_literal (
   assign bank_enable = read_now | write_now;
 
   seq_sram_sp256x64 u_bank0 (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .write      (write_now),
-    .address    (bank_address),
-    .write_data (write_data[63:0]),
-    .read_data  (bank_read_data[63:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable),
+    .write       (write_now),
+    .address     (bank_address),
+    .write_data  (write_data[63:0]),
+    .read_data   (bank_read_data[63:0])
   );
 
   seq_sram_sp256x64 u_bank1 (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .write      (write_now),
-    .address    (bank_address),
-    .write_data (write_data[127:64]),
-    .read_data  (bank_read_data[127:64])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable),
+    .write       (write_now),
+    .address     (bank_address),
+    .write_data  (write_data[127:64]),
+    .read_data   (bank_read_data[127:64])
   );
 
   seq_sram_sp256x64 u_bank2 (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .write      (write_now),
-    .address    (bank_address),
-    .write_data (write_data[191:128]),
-    .read_data  (bank_read_data[191:128])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable),
+    .write       (write_now),
+    .address     (bank_address),
+    .write_data  (write_data[191:128]),
+    .read_data   (bank_read_data[191:128])
   );
 
   seq_sram_sp256x64 u_bank3 (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .write      (write_now),
-    .address    (bank_address),
-    .write_data (write_data[255:192]),
-    .read_data  (bank_read_data[255:192])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable),
+    .write       (write_now),
+    .address     (bank_address),
+    .write_data  (write_data[255:192]),
+    .read_data   (bank_read_data[255:192])
   );
 
   // write buffer

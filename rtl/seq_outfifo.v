@@ -124,6 +124,7 @@ module seq_outfifo #(
   // record macros
   seq_sram_tp128x64 u_rec0 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (rec_write),
     .write_address (rec_write_pointer),
     .write_data    (rec_write_word[63:0]),
@@ -134,6 +135,7 @@ module seq_outfifo #(
 
   seq_sram_tp128x64 u_rec1 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (rec_write),
     .write_address (rec_write_pointer),
     .write_data    (rec_write_word[127:64]),
@@ -144,6 +146,7 @@ module seq_outfifo #(
 
   seq_sram_tp128x64 u_rec2 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (rec_write),
     .write_address (rec_write_pointer),
     .write_data    (rec_write_word[191:128]),
@@ -154,6 +157,7 @@ module seq_outfifo #(
 
   seq_sram_tp128x64 u_rec3 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (rec_write),
     .write_address (rec_write_pointer),
     .write_data    (rec_write_word[255:192]),
@@ -310,6 +314,7 @@ module seq_outfifo #(
   // literal macros
   seq_sram_tp128x64 u_lit_lo (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (lit_write),
     .write_address (lit_write_pointer),
     .write_data    (lit_word_data[63:0]),
@@ -320,6 +325,7 @@ module seq_outfifo #(
 
   seq_sram_tp128x64 u_lit_hi (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (lit_write),
     .write_address (lit_write_pointer),
     .write_data    (lit_word_data[127:64]),
