@@ -36,30 +36,57 @@ detailed_placement
 
 set cells_before [llength [$block getInsts]]
 
-# macro clock pins
-# The builder would give the SRAMs a macro tree of their own, clocked well
-# before the flops, so their clock pins leave the net until the register tree
-# stands.
-set macro_clocks {}
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# macro clock gates
+# Each macro clock pin is driven by a clock gate of its own. The builder would
+# put the gates on a macro tree of their own, clocked well before the flops,
+# so the gates leave the clock net until the register tree stands. A macro pin
+# stays on its gate, so a FIFO macro's two clocks are never merged.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pins {}
   foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
-    if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
-      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-      lappend pins [list $iterm [$iterm getNet]]
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+      continue
     }
-  }
-  foreach item $pins {
-    [lindex $item 0] disconnect
-  }
-  if {[llength $pins]} {
-    lappend macro_clocks [list $inst $pins]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq {} || [[$driver getMTerm] getName] ne "GCLK" || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    lappend macro_gates [list $gate [$clock_pin getNet] $iterm]
+    $clock_pin disconnect
+    $net setSigType CLOCK
+
+    # beside the macro pin, past the halo, where the legalizer takes the
+    # nearest free site
+    set box [$inst getBBox]
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    set halo [expr {round($floorplan(halo) * $dbu)}]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set gate_x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    } else {
+      set gate_x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
   }
 }
-puts "cts: [llength $macro_clocks] macros taken off the clock nets"
+detailed_placement
+puts "cts: [llength $macro_gates] macro clock gates taken off the clock nets"
 
 # clock tree
 # Clock wires are priced on M5, where the tree is routed, in place of the
@@ -71,14 +98,10 @@ set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
 
-# hang the macros
-# A macro's buffer drives 25 to 50 fF and is about one level slower than a
-# leaf buffer, so it hangs one level above the nearest leaf buffer's input,
-# and the macro clock pin lands at about the register arrival.
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
+# hang the gates
+# A gate into its macro pin is about one leaf level slower than a leaf buffer,
+# so it hangs one level above the nearest leaf buffer's input, and the macro
+# pin lands at about the register arrival.
 proc tree_buffers {net} {
   set found {}
   set nets [list $net]
@@ -124,12 +147,9 @@ proc parent_net {net root} {
   return $net
 }
 
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
-set index 0
-foreach item $macro_clocks {
-  lassign $item inst pins
-  lassign [centre [$inst getBBox]] x y
-  set root [lindex $pins 0 1]
+foreach item $macro_gates {
+  lassign $item gate root macro_pin
+  lassign [centre [$gate getBBox]] x y
   set feed $root
   set best {}
   foreach leaf [tree_buffers $root] {
@@ -143,21 +163,10 @@ foreach item $macro_clocks {
       set feed [parent_net [[$leaf findITerm A] getNet] $root]
     }
   }
-
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach pair $pins {
-    [lindex $pair 0] connect $net
-  }
-  lassign [centre [[lindex $pins 0 0] getBBox]] pin_x pin_y
-  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s, %.1f um from its leaf" [$inst getName] [$feed getName] \
+  [$gate findITerm CLK] connect $feed
+  puts [format "cts: %s for %s/%s on %s, %.1f um from its leaf" [$gate getName] \
+    [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] [$feed getName] \
     [expr {$best eq {} ? 0 : double($best) / $dbu}]]
-  incr index
 }
 detailed_placement
 
@@ -222,7 +231,9 @@ foreach scene {ss_func ff_func} {
   puts $channel [format "mean register arrival %s clk %.1f apb_pclk %.1f" $scene \
     [mean_clock_arrival clk $scene] [mean_clock_arrival apb_pclk $scene]]
 }
-foreach pin [get_pins -of_objects [get_nets macro_clock_*] -filter "direction == input"] {
+foreach item $macro_gates {
+  set macro_pin [lindex $item 2]
+  set pin [get_pins "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
   puts $channel [format "macro clock %s late arrival %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 close $channel
