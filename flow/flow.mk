@@ -116,9 +116,14 @@ $(REPORTS_DIR)/4_place.png: $(STAMP_DIR)/picture
 	@test -s $@
 
 # layout checks
-check_layout: $(RESULTS_DIR)/3_pdn.def $(RESULTS_DIR)/4_place.def
+# The macro clock pins are also checked on the routed DEFs named in
+# CHECK_LAYOUT_ROUTED, since the clock tree step rewires them.
+CHECK_LAYOUT_ROUTED ?=
+
+check_layout: $(RESULTS_DIR)/3_pdn.def $(RESULTS_DIR)/4_place.def $(CHECK_LAYOUT_ROUTED)
 	python3 $(ROOT_DIR)/scripts/check_layout.py --settings $(FLOW_DIR)/settings.tcl \
-	  --floorplan $(RESULTS_DIR)/3_pdn.def --placed $(RESULTS_DIR)/4_place.def
+	  --floorplan $(RESULTS_DIR)/3_pdn.def --placed $(RESULTS_DIR)/4_place.def \
+	  $(if $(CHECK_LAYOUT_ROUTED),--routed $(CHECK_LAYOUT_ROUTED))
 
 check_layout_bad:
 	sh $(ROOT_DIR)/tests/layout_bad/run.sh

@@ -25,6 +25,8 @@ PIN_SIDES = [("in_", "west"), ("rec_", "east"), ("lit_", "east"), ("apb_", "sout
              ("scan_", "south"), ("clk", "south"), ("rst_n", "south")]
 WINDOW_MASTER = "fakeram_256x64"
 FIFO_MASTER = "fakeregfile_128x64"
+MACRO_CLOCK_PINS = {WINDOW_MASTER: ("clk",), FIFO_MASTER: ("wclk", "rclk")}
+MACRO_GATE = re.compile(r"ICGx[5-9]\w*_ASAP7_75t_L$")
 LANES = 16
 ORIENTATIONS = {"N": (False, False), "FN": (True, False), "FS": (False, True), "S": (True, True)}
 
@@ -672,11 +674,41 @@ def check_chains(checks, design, masters, async_inputs):
         print(f"      chains {len(lengths)}, lengths {min(lengths)} to {max(lengths)}")
 
 
+def check_macro_clocks(checks, design, label):
+    # every macro clock pin alone on the output of a strong LVT clock gate
+    loads = {}
+    for name, entry in design["nets"].items():
+        for pin in entry["pins"]:
+            loads[pin] = name
+    gates = defaultdict(list)
+    count = 0
+    for instance, entry in sorted(design["components"].items()):
+        for pin in MACRO_CLOCK_PINS.get(entry["master"], ()):
+            count += 1
+            where = f"{instance}/{pin}"
+            net = loads.get((instance, pin))
+            if net is None:
+                checks.expect(False, f"{label}: {where} is connected")
+                continue
+            others = [other for other in design["nets"][net]["pins"] if other != (instance, pin)]
+            driver = others[0] if len(others) == 1 else None
+            master = design["components"].get(driver[0], {}).get("master", "") if driver else ""
+            if not (driver and driver[1] == "GCLK" and MACRO_GATE.match(master)):
+                checks.expect(False, f"{label}: {where} alone on the output of a clock gate of "
+                                     f"the ICGx5 class ({net}: {' '.join('/'.join(other) for other in others)})")
+                continue
+            gates[driver[0]].append(where)
+    placed = sum(map(len, gates.values()))
+    checks.expect(count > 0 and placed == count, f"{label}: {placed} of {count} macro clock pins on a gate of their own")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the placed layout against the floorplan and scan targets.")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", default="build/pnr/results/3_pdn.def")
     parser.add_argument("--placed", default="build/pnr/results/4_place.def")
+    parser.add_argument("--routed", nargs="*", default=[],
+                        help="routed DEFs whose macro clock pins are checked too")
     arguments = parser.parse_args()
 
     checks = Checks()
@@ -701,6 +733,9 @@ def main():
         check_pins(checks, placed)
         check_supply(checks, placed)
         check_chains(checks, placed, masters, settings["scan(async_inputs)"].split())
+        check_macro_clocks(checks, placed, "macro clocks, placed")
+        for path in arguments.routed:
+            check_macro_clocks(checks, read_def(path), f"macro clocks, {os.path.basename(path)}")
     except (ParseError, OSError, ValueError, KeyError, IndexError, StopIteration,
             subprocess.SubprocessError) as error:
         checks.expect(False, f"input: {type(error).__name__}: {error}")
