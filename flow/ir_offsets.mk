@@ -145,3 +145,33 @@ ir_worst:
 	    --picks $$dir/picks.txt --margin $(IR_WORST_MARGIN) || { echo "ir_worst: $(BUMP_MAP_LIST) misses a worst alignment of $$config" >&2; status=1; }; \
 	done; \
 	exit $$status
+
+# power and ir records
+# Two readings beside the bars, on the ECO layout at the centred map and the
+# worst map of each rail: power and ir with the testbench's back-pressure run
+# as the workload, where both FIFO ports are clocked while a backlog drains,
+# and ir with the power of the SS corner. They are records, so a reading above
+# the limit is printed, not failed, but a run that gives no figure fails.
+IR_RECORDS_DIR ?= $(BUILD_DIR)/signoff/ir_records
+IR_RECORD_MAPS ?= centred vdd_1 vss_1
+IR_RECORD_CONFIG ?= elaenia_seq_eco
+
+.PHONY: ir_records
+
+ir_records:
+	@mkdir -p $(IR_RECORDS_DIR)
+	@rm -f $(IR_RECORDS_DIR)/summary.txt
+	@for map in $(IR_RECORD_MAPS); do \
+	  echo "backpressure $$map --only power,ir -D power_run=backpressure -D bump_map=$$map"; \
+	  echo "ss_corner $$map --only ir -D power_corner=SS -D bump_map=$$map"; \
+	done | xargs -P $(IR_WORST_JOBS) -L 1 sh -c 'out=$(IR_RECORDS_DIR)/$$0_$$1; shift 2; \
+	  $(SIGNOFF) run $(ROOT_DIR)/signoff/$(IR_RECORD_CONFIG).toml "$$@" -j $(IR_WORST_THREADS) -v --out $$out > $$out.log 2>&1; true'
+	@status=0; \
+	for record in backpressure ss_corner; do \
+	  for map in $(IR_RECORD_MAPS); do \
+	    out=$(IR_RECORDS_DIR)/$${record}_$$map; \
+	    python3 $(ROOT_DIR)/scripts/ir_study.py record --report $$out/report.json \
+	      --label "$$record $$map" | tee -a $(IR_RECORDS_DIR)/summary.txt || status=1; \
+	  done; \
+	done; \
+	exit $$status

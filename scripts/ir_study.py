@@ -10,6 +10,7 @@ pick, the pick itself or an alignment closer than the picks' least distance
 that the study reads no more than a set margin below it."""
 
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -248,6 +249,27 @@ def listed(args):
     print(f"ir_study: {args.list} covers the {len(picks)} picks of {args.picks}")
 
 
+def record(args):
+    # figures of one power and ir reading, whatever its verdict
+    if not args.report.is_file():
+        sys.exit(f"ir_study: {args.report} not found")
+    try:
+        report = json.loads(args.report.read_text())
+        items = {item["name"]: item["text"] for item in report["checks"]["ir"]["items"]}
+        figures = report["figures"]
+    except (ValueError, KeyError, TypeError) as error:
+        sys.exit(f"ir_study: {args.report}: no ir check ({type(error).__name__}: {error})")
+    line = f"{args.label}: {report.get('verdict', '?')}"
+    if "power_mw" in figures:
+        line += f", power {figures['power_mw']:.1f} mW (macros {figures.get('macro_power_mw', 0.0):.1f})"
+    for net in ("VDD", "VSS"):
+        match = re.match(r"([0-9.]+) % .*?([0-9.]+) mV at (\S+)", items.get(f"drop/{net}", ""))
+        if not match:
+            sys.exit(f"ir_study: {args.report}: cannot parse drop/{net}")
+        line += f", {net} {float(match.group(1)):.2f}% ({match.group(2)} mV at {match.group(3)})"
+    print(line)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -272,8 +294,13 @@ def main():
     check.add_argument("--picks", type=pathlib.Path, required=True, help="the layout's picks of the study")
     check.add_argument("--apart", type=float, default=2.5, help="least distance between named alignments, um")
     check.add_argument("--margin", type=float, default=0.01, help="points that a listed map may read below a pick")
+    reading = commands.add_parser("record", help="print the figures of a power and ir reading")
+    reading.add_argument("--report", type=pathlib.Path, required=True, help="report.json of the run")
+    reading.add_argument("--label", required=True)
     args = parser.parse_args()
-    if args.command == "listed":
+    if args.command == "record":
+        record(args)
+    elif args.command == "listed":
         listed(args)
     elif args.command == "shifts":
         if not args.def_file.is_file():

@@ -1,11 +1,16 @@
-include = ["signoff/elaenia_seq_eco.limits.toml", "signoff/elaenia_seq_eco.except.toml", "signoff/bumps_$bump_map.toml"]
+include = ["signoff/elaenia_seq_eco.limits.toml", "signoff/elaenia_seq_eco.except.toml", "signoff/bumps_$bump_map.toml",
+  "signoff/power_run_$power_run.toml", "signoff/power_corner_$power_corner.toml"]
 
 design = "design.json"
 
 # The chip's bump map, centred on the block unless -D bump_map names another
-# of the signoff/bumps_*.toml maps, which 'make bump_maps' writes.
+# of the signoff/bumps_*.toml maps, which 'make bump_maps' writes. Power is
+# read from the workload run at TT unless -D power_run or -D power_corner
+# names another of the signoff/power_*.toml files.
 [vars]
 bump_map = "centred"
+power_run = "workload"
+power_corner = "TT"
 
 # The ECO layout under the late kit release, started from the frozen routed
 # database. Its except list is written by make eco.

@@ -5,6 +5,7 @@
 # shifts at which a pad reaches a die edge. A list of sign-off bump maps must
 # fail without the centred map, with an alignment that the study did not
 # solve, and where no listed map lies near a pick and reads nearly as high.
+# A record reading must fail without its report, its ir check or a drop line.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -130,5 +131,36 @@ expect_listed_failure listed_missing "centred 0 0|vdd_1 3.12 20" \
 expect_listed_failure listed_no_centred "vdd_1 3.12 20|vss_1 28.12 46.4" "FAIL  the list has no map 'centred 0 0'"
 expect_listed_failure listed_unknown "centred 0 0|vdd_1 3.12 20|vss_1 28.12 46.4|vss_2 28.12 45" \
   "FAIL  vss_2 at 28.12 45 is not an alignment of the study"
+
+# figures of a record reading
+record() {
+  python3 "$root/scripts/ir_study.py" record --report "$2" --label "$1" > "$work/$1.log" 2>&1
+}
+
+if record record_good "$cases/record.json" && grep -qF 'power 96.9 mW (macros 74.4), VDD 2.94% (20.6 mV' "$work/record_good.log"; then
+  echo "ok    record_good: the figures were read"
+else
+  echo "FAIL  record_good: the figures were not read"
+  cat "$work/record_good.log"
+  failed=$((failed + 1))
+fi
+sed 's#drop/VSS#drop/GND#' "$cases/record.json" > "$work/record_rail.json"
+sed 's#"checks": {#"checks": {"power": {}, "none": {#; s#"ir": {#"old_ir": {#' "$cases/record.json" > "$work/record_no_ir.json"
+sed 's#2.9413 %#2.9413 percent#' "$cases/record.json" > "$work/record_unparsed.json"
+for case in "record_missing|$work/none.json|not found" "record_rail|$work/record_rail.json|cannot parse drop/VSS" \
+    "record_no_ir|$work/record_no_ir.json|no ir check" "record_unparsed|$work/record_unparsed.json|cannot parse drop/VDD"; do
+  name=${case%%|*}
+  rest=${case#*|}
+  if record "$name" "${rest%%|*}"; then
+    echo "FAIL  $name: the record passed"
+    failed=$((failed + 1))
+  elif grep -qF -- "${rest#*|}" "$work/$name.log"; then
+    echo "ok    $name: the record failed"
+  else
+    echo "FAIL  $name: no line '${rest#*|}'"
+    cat "$work/$name.log"
+    failed=$((failed + 1))
+  fi
+done
 
 exit $failed
