@@ -113,3 +113,34 @@ $(ECO_DIR)/eco.png: $(ECO_STAMP_DIR)/picture
 
 eco_picture: $(ECO_DIR)/eco.png
 .PHONY: eco_picture
+
+# macro paths
+# The worst hold path into a macro input, the worst enable setup path into a
+# macro clock gate and the transitions at the macro clock pins, on the frozen
+# and the ECO layouts, each corner in a session of its own.
+MACRO_PATHS_DIR ?= $(BUILD_DIR)/macro_paths
+
+.PHONY: macro_paths
+
+macro_paths: $(RESULTS_DIR)/6_route.odb $(ECO_DIR)/eco.odb
+	@rm -rf $(MACRO_PATHS_DIR) && mkdir -p $(MACRO_PATHS_DIR)
+	@for run in frozen:$(RESULTS_DIR)/6_route.odb:$(KIT_DIR) eco:$(ECO_DIR)/eco.odb:$(ECO_KIT); do \
+	  IFS=: read layout database kit <<< "$$run"; \
+	  for corner in SS FF; do \
+	    dir=$(MACRO_PATHS_DIR)/$${layout}_$$corner; mkdir -p $$dir; \
+	    ( MACRO_PATHS_CORNER=$$corner MACRO_PATHS_DB=$$database PLATFORM_DIR=$$kit REPORTS_DIR=$$dir \
+	      FUNC_SDC=$(ECO_ROOT)/$(FUNC_SDC) NUM_CORES=2 \
+	      $(PNR) -exit -no_init -no_splash -threads 2 -log $$dir/log $(FLOW_DIR)/macro_paths.tcl > $$dir/out 2>&1; \
+	      echo $$? > $$dir/status ) & \
+	  done; \
+	done; wait
+	@status=0; \
+	for dir in $(MACRO_PATHS_DIR)/*_*/; do \
+	  name=$$(basename $$dir); \
+	  lines=$$(grep -E '^macro_paths [A-Z]+: (worst|[0-9]+ clock pins)' $$dir/out | sed "s/^macro_paths/$$name/"); \
+	  if [ "$$(cat $$dir/status)" != 0 ] || [ $$(echo "$$lines" | grep -c worst) -ne 2 ]; then \
+	    echo "macro_paths: $$name gave no figures, see $$dir/log" >&2; status=1; \
+	  fi; \
+	  echo "$$lines" | tee -a $(MACRO_PATHS_DIR)/summary.txt; \
+	done; \
+	exit $$status
