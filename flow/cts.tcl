@@ -32,6 +32,23 @@ set dbu [$block getDbUnitsPerMicron]
 # gets a buffer of its own, the cell that the constraints drive the inputs
 # with, in place of the delay cell that would be picked by size.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# A port that already drives a buffer from placement's repair gets no new
+# one, and setup repair may take that buffer out and leave the port on logic,
+# so every port's own buffer is kept as it is.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "cts: $port_buffers port buffers kept"
 detailed_placement
 
 set cells_before [llength [$block getInsts]]
