@@ -84,51 +84,73 @@ ci-signoff:
 	$(call signoff_run,--only $(CI_CHECKS),$(SIGNOFF_DIR)/ci)
 
 # sign-off
-# The frozen design is built to GDS and signed off, then the late kit update,
-# the ECO and the hand-off views are built from it and the ECO is signed off
-# under the updated kit, then the project's own checks run on both layouts,
-# and the equivalence tool proves the routed and the ECO netlists.
-# The IR study runs on the frozen layout only: the ECO keeps its grid and
-# placement, and the study picked the same alignments on both layouts when it
-# ran on both ('make ir_study' still does). Sign-off's ir runs on both.
-# Every part runs even when an earlier one fails, and the exit is zero only
-# when both verdicts are SIGNOFF PASS and every own check passes.
+# The frozen design is built to GDS and signed off, while the late kit update,
+# the ECO and the hand-off views are built beside it, and then the own checks
+# of both layouts and sign-off's ir at each listed bump map run. Once the
+# frozen sign-off is done, the ECO is signed off under the updated kit while
+# the IR study reads the frozen layout with that sign-off's power. Only one
+# whole sign-off runs at a time. The IR study runs on the frozen layout only:
+# the ECO keeps its grid and placement, and the study picked the same
+# alignments on both layouts when it ran on both ('make ir_study' still does).
+# Every part runs even when another fails, each part's log and time are kept in
+# SIGNOFF_PARTS, and the exit is zero only when both verdicts are SIGNOFF PASS
+# and every own check passes.
 FINAL_NETLIST = $(RESULTS_DIR)/6_route.v
 ECO_SIGNOFF_CONFIG = signoff/elaenia_seq_eco.toml
 ECO_NETLIST = $(BUILD_DIR)/eco/eco.v
+SIGNOFF_PARTS = $(SIGNOFF_DIR)/parts
+OWN_CHECKS = check_layout_bad verify_bad ir_offsets ir_offsets_bad ir_study_bad \
+  check_eco check_eco_bad kit_update_bad check_views_bad check_handoff_sdc_bad drc_windows_bad macro_paths
+SIGNOFF_PART_NAMES = elaenia_seq eco ir_worst check_layout $(OWN_CHECKS) verify_frozen verify_eco \
+  equivalence_route equivalence_eco targets elaenia_seq_eco ir_study ir_listed
+# The study's alignments are solved in fewer parts while the ECO's sign-off
+# runs beside it. Each alignment is solved alone, so the parts change nothing.
+SIGNOFF_STUDY_PARTS = 7
 
+# $(call signoff_whole,CONFIG,NAME) is a part that runs one whole sign-off.
 define signoff_whole
-	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(2) 2>&1 | tee $(SIGNOFF_DIR)/$(2).log || status=1; \
-	grep -qE '^SIGNOFF PASS ' $(SIGNOFF_DIR)/$(2).log || { echo "sign-off of $(2) did not pass"; status=1; }
-endef
-
-define own_check
-	$(MAKE) --no-print-directory $(1) || { echo "own check $(1) failed"; status=1; }
+part $(2) sh -c '$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(2) > $(SIGNOFF_DIR)/$(2).log 2>&1; \
+  grep -qE "^SIGNOFF PASS " $(SIGNOFF_DIR)/$(2).log'
 endef
 
 signoff: final
-	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
-	$(call signoff_whole,$(SIGNOFF_CONFIG),elaenia_seq); \
-	$(MAKE) --no-print-directory eco handoff || { echo "the ECO or the hand-off views failed"; status=1; }; \
-	$(call signoff_whole,$(ECO_SIGNOFF_CONFIG),elaenia_seq_eco); \
-	for check in check_layout check_layout_bad verify_bad ir_offsets ir_offsets_bad ir_study_bad; do \
-	  $(call own_check,$$check); \
-	done; \
-	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)); \
-	$(call own_check,scan_shift reset_xcheck SCAN_NETLIST=$(ECO_NETLIST) XCHECK_NETLIST=$(ECO_NETLIST) VERIFY_DIR=$(BUILD_DIR)/verify_eco); \
-	for check in check_eco check_eco_bad kit_update_bad check_views_bad check_handoff_sdc_bad drc_windows_bad; do \
-	  $(call own_check,$$check); \
-	done; \
-	$(call own_check,equivalence EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_route); \
-	$(call own_check,equivalence EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_eco); \
-	$(call own_check,ir_study IR_STUDY_LAYOUTS=elaenia_seq); \
-	$(call own_check,ir_worst IR_STUDY_LAYOUTS=elaenia_seq); \
-	for netlist in $(FINAL_NETLIST) $(ECO_NETLIST); do \
-	  python3 scripts/check_targets.py --netlist $$netlist || status=1; \
-	done; \
-	sh tests/targets_bad/run.sh || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_DIR) && rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS); \
+	part() { name=$$1; shift; start=$$(date +%s); echo "signoff: $$name started"; \
+	  "$$@" > $(SIGNOFF_PARTS)/$$name.log 2>&1 && code=0 || code=$$?; \
+	  printf '%-24s %6d s  %s\n' $$name $$(( $$(date +%s) - start )) $$([ $$code -eq 0 ] && echo pass || echo FAIL) \
+	    >> $(SIGNOFF_PARTS)/times.txt; \
+	  echo "signoff: $$name $$([ $$code -eq 0 ] && echo passed || echo FAILED)"; }; \
+	own() { part $$1 $(MAKE) --no-print-directory "$$@"; }; \
+	$(call signoff_whole,$(SIGNOFF_CONFIG),elaenia_seq) & frozen=$$!; \
+	{ \
+	  part eco $(MAKE) --no-print-directory eco handoff; \
+	  own ir_worst IR_STUDY_LAYOUTS=elaenia_seq & \
+	  own check_layout CHECK_LAYOUT_ROUTED="$(FINAL_DEF) $(ECO_NETLIST:.v=.def)"; \
+	  for check in $(OWN_CHECKS); do own $$check; done; \
+	  part verify_frozen $(MAKE) --no-print-directory scan_shift reset_xcheck \
+	    SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST); \
+	  part verify_eco $(MAKE) --no-print-directory scan_shift reset_xcheck \
+	    SCAN_NETLIST=$(ECO_NETLIST) XCHECK_NETLIST=$(ECO_NETLIST) VERIFY_DIR=$(BUILD_DIR)/verify_eco; \
+	  part equivalence_route $(MAKE) --no-print-directory equivalence \
+	    EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_route; \
+	  part equivalence_eco $(MAKE) --no-print-directory equivalence \
+	    EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equivalence_eco; \
+	  part targets sh -c 'for netlist in $(FINAL_NETLIST) $(ECO_NETLIST); do \
+	    python3 scripts/check_targets.py --netlist $$netlist || exit 1; done; sh tests/targets_bad/run.sh'; \
+	  wait; \
+	} & \
+	wait $$frozen; \
+	$(call signoff_whole,$(ECO_SIGNOFF_CONFIG),elaenia_seq_eco) & \
+	{ own ir_study IR_STUDY_LAYOUTS=elaenia_seq IR_STUDY_PARTS=$(SIGNOFF_STUDY_PARTS); own ir_listed IR_STUDY_LAYOUTS=elaenia_seq; } & \
+	wait; \
+	echo "signoff: parts"; sort -k2 -n $(SIGNOFF_PARTS)/times.txt; \
+	grep -h -E '^SIGNOFF ' $(SIGNOFF_DIR)/elaenia_seq.log $(SIGNOFF_DIR)/elaenia_seq_eco.log; \
+	failed=$$(grep -c FAIL $(SIGNOFF_PARTS)/times.txt || true); \
+	parts=$$(wc -l < $(SIGNOFF_PARTS)/times.txt); \
+	if [ $$failed -ne 0 ] || [ $$parts -ne $(words $(SIGNOFF_PART_NAMES)) ]; then \
+	  echo "signoff: $$failed of $$parts parts failed, see $(SIGNOFF_PARTS)"; exit 1; \
+	fi; \
+	echo "signoff: every part passed"
 
 # continuous integration
 # Each step is timed into CI_TIMES, and the first failure ends the run with the summary.

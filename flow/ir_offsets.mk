@@ -93,7 +93,7 @@ BUMP_MAP_LIST = $(ROOT_DIR)/signoff/bump_maps.txt
 BUMP_MAPS = $(shell sed -e 's/\#.*//' -e '/^ *$$/d' -e 's/^ *\([^ ]*\) *\([^ ]*\) *\([^ ]*\).*/\1:\2:\3/' $(BUMP_MAP_LIST))
 BUMP_MAPS_DIR ?= $(PNR_DIR)/bump_maps
 
-.PHONY: bump_maps ir_worst
+.PHONY: bump_maps ir_worst ir_listed
 
 bump_maps: override NUM_CORES = $(IR_THREADS)
 bump_maps:
@@ -110,7 +110,7 @@ bump_maps:
 
 # sign-off ir at the study's worst alignments
 # Each layout's ir check runs once for each map but the centred one, which the
-# whole run reads, IR_WORST_JOBS runs at a time. For every alignment that the
+# whole run reads, IR_WORST_JOBS runs at a time. In ir_listed, for every alignment that the
 # study picks on either layout, signoff/bump_maps.txt must name it or one less
 # than 2.5 um from it that the study reads at most IR_WORST_MARGIN points
 # lower: the frozen and ECO layouts differ a little in power, so their picks
@@ -139,10 +139,15 @@ ir_worst:
 	    echo "$$lines" | sed "s|^|$$config $$map |" | tee -a $(IR_WORST_DIR)/summary.txt; \
 	  done; \
 	done; \
+	exit $$status
+
+# The list must name each worst alignment that the study picks.
+ir_listed:
+	@status=0; \
 	for config in $(IR_STUDY_LAYOUTS); do \
 	  dir=$(call ir_study_dir,$$config); \
 	  python3 $(ROOT_DIR)/scripts/ir_study.py listed --list $(BUMP_MAP_LIST) --table $$dir/table.txt \
-	    --picks $$dir/picks.txt --margin $(IR_WORST_MARGIN) || { echo "ir_worst: $(BUMP_MAP_LIST) misses a worst alignment of $$config" >&2; status=1; }; \
+	    --picks $$dir/picks.txt --margin $(IR_WORST_MARGIN) || { echo "ir_listed: $(BUMP_MAP_LIST) misses a worst alignment of $$config" >&2; status=1; }; \
 	done; \
 	exit $$status
 
