@@ -153,39 +153,95 @@ signoff: final
 	echo "signoff: every part passed"
 
 # continuous integration
-# Each step is timed into CI_TIMES, and the first failure ends the run with the summary.
+# The steps run in two lanes of at most four threads each. Place takes eight
+# threads, so it waits for both lanes of the first part, and the sign-off and
+# the checks of the placed design follow it side by side. After a failure no
+# further step starts, and those already running finish.
 CI_DIR ?= build/ci
 CI_TIMES = $(CI_DIR)/times.txt
+CI_STEPS = model checks_bad synth place signoff equivalence layout early kit_update_bad
 
+# A step's make runs one job at a time, whatever slots the lanes' make has free.
+CI_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory $(MAKEOVERRIDES)
+
+# The steps after place take its results as they stand. Each would otherwise
+# stamp the flow's inputs again, and two makes that stamp at once collide.
+CI_PLACED = $(foreach file,3_pdn.def 4_place.def 4_place.odb 4_place.v,-o $(RESULTS_DIR)/$(file))
+
+# $(call ci_step,NAME,THREADS,COMMAND) runs one step into its own log, and
+# records its start and length in seconds from the start of the run.
 define ci_step
-	@echo "ci: $(1)"
-	@start=$$(date +%s); status=0; $(2) || status=$$?; \
-	printf '%-14s %6d s  %s\n' '$(1)' $$(( $$(date +%s) - start )) $$([ $$status -eq 0 ] && echo pass || echo FAIL) >> $(CI_TIMES); \
-	if [ $$status -ne 0 ]; then echo "ci: $(1) failed"; cat $(CI_TIMES); exit 1; fi
+	@echo "ci: $(1) started, log in $(CI_DIR)/$(1).log"
+	@start=$$(date +%s); status=0; { $(3); } > $(CI_DIR)/$(1).log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	printf '%-15s %5d %7d %7d  %s\n' $(1) $$(( start - $$(cat $(CI_DIR)/start) )) $$seconds $(2) \
+	  $$([ $$status -eq 0 ] && echo pass || echo FAIL) >> $(CI_DIR)/steps.txt; \
+	if [ $$status -ne 0 ]; then \
+	  echo "ci: $(1) failed after $$seconds s, end of $(CI_DIR)/$(1).log:"; \
+	  tail -30 $(CI_DIR)/$(1).log | sed 's/^/    /'; exit 1; \
+	fi; \
+	echo "ci: $(1) passed in $$seconds s"
 endef
 
-define ci_flow_steps
-	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
-	$(call ci_step,place,$(MAKE) --no-print-directory place)
-	$(call ci_step,layout,$(MAKE) --no-print-directory check_layout check_layout_bad check_flow_bad)
-	$(call ci_step,checks_bad,$(MAKE) --no-print-directory ir_offsets_bad ir_study_bad check_eco_bad check_views_bad kit_update_bad check_handoff_sdc_bad drc_windows_bad)
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
-	$(call ci_step,early,$(MAKE) --no-print-directory early)
-	@echo "ci: every step passed"
-	@cat $(CI_TIMES)
-	@awk '{ total += $$2 } END { printf "%-14s %6d s\n", "total", total }' $(CI_TIMES)
+# before place
+ci-step-model:
+	$(call ci_step,model,1,python3 -m pytest -q -p no:cacheprovider model/)
+
+ci-step-checks_bad: ci-step-model
+	$(call ci_step,checks_bad,2,$(CI_MAKE) check_layout_bad ir_offsets_bad ir_study_bad check_eco_bad check_views_bad check_handoff_sdc_bad drc_windows_bad)
+
+ci-step-synth:
+	$(call ci_step,synth,$(SYNTH_THREADS),$(CI_MAKE) synth)
+
+# place alone
+ci-step-place: ci-step-synth ci-step-checks_bad
+	$(call ci_step,place,$(PLACE_THREADS),$(CI_MAKE) place)
+
+# after place
+# The sign-off needs no build. It follows place only to keep the run within
+# eight threads.
+ci-step-signoff: ci-step-place
+	$(call ci_step,signoff,$(SIGNOFF_JOBS),$(CI_MAKE) ci-signoff)
+
+ci-step-equivalence: ci-step-place
+	$(call ci_step,equivalence,$(EQUIV_THREADS),$(CI_MAKE) $(CI_PLACED) equivalence)
+
+ci-step-layout: ci-step-equivalence
+	$(call ci_step,layout,$(PNR_THREADS),$(CI_MAKE) $(CI_PLACED) check_layout check_flow_bad)
+
+ci-step-early: ci-step-layout
+	$(call ci_step,early,$(SIGNOFF_JOBS),$(CI_MAKE) $(CI_PLACED) early)
+
+# The kit update of each case runs four processes.
+ci-step-kit_update_bad: ci-step-early
+	$(call ci_step,kit_update_bad,4,$(CI_MAKE) kit_update_bad)
+
+# $(call ci_run,STEPS) runs the steps in their lanes, then writes the times
+# file in order of start, with the steps that did not run and the whole time.
+define ci_run
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start && touch $(CI_DIR)/steps.txt
+	@status=0; $(MAKE) --no-print-directory -j 2 $(addprefix ci-step-,$(1)) || status=1; \
+	{ printf '%-15s %5s %7s %7s  %s\n' step start seconds threads result; \
+	  sort -n -k2 $(CI_DIR)/steps.txt; \
+	  for step in $(1); do \
+	    grep -q "^$$step " $(CI_DIR)/steps.txt || printf '%-15s %5s %7s %7s  %s\n' $$step - - - 'not run'; \
+	  done; \
+	  printf '%-15s %5s %7d\n' total - $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )); } > $(CI_TIMES); \
+	echo "ci: times in $(CI_TIMES)"; cat $(CI_TIMES); \
+	passed=$$(grep -c ' pass$$' $(CI_TIMES) || true); failed=$$(grep -c ' FAIL$$' $(CI_TIMES) || true); \
+	skipped=$$(grep -c ' not run$$' $(CI_TIMES) || true); \
+	echo "ci: $$passed passed, $$failed failed, $$skipped skipped"; \
+	exit $$status
 endef
 
 ci:
-	@mkdir -p $(CI_DIR) && rm -f $(CI_TIMES)
-	$(call ci_step,model,python3 -m pytest -q -p no:cacheprovider model/)
-	$(call ci_step,signoff,$(MAKE) --no-print-directory ci-signoff)
-	$(ci_flow_steps)
+	$(call ci_run,$(CI_STEPS))
 
-# The flow part alone, while the testbench is not finished.
+# The flow part alone, without the sign-off.
 ci-flow:
-	@mkdir -p $(CI_DIR) && rm -f $(CI_TIMES)
-	$(ci_flow_steps)
+	$(call ci_run,$(filter-out signoff,$(CI_STEPS)))
+
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
 
 FORCE:
 
