@@ -79,12 +79,46 @@ them. The run took 9,722 s and exited 0. Earlier figures are kept in `runs/`.
 | `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, and every own check, among them the IR study on the frozen layout and sign-off's IR check at every listed bump map on both layouts; exits 0 only on SIGNOFF PASS for both with every own check passing |
 
 `make ci` runs the model tests, `signoff run signoff/elaenia_seq.toml --only
-lock,design,bench,mutants`, the flow through global placement (which fails on
-an unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), the layout check and its bad-input test, the
-bad-input tests of the IR estimate, the IR study, and the ECO, view, hand-off
-SDC, DRC window and kit-update checks, the equivalence check of the placed netlist and the early
-sign-off checks.
+lock,design,bench,mutants,coverage`, the flow through global placement (which
+fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the layout check, the equivalence
+check of the placed netlist and the early sign-off checks on the placed DEF,
+and the bad-input tests of the layout check, the flow's checks, the IR
+estimate, the IR study, and the ECO, view, hand-off SDC, DRC window and
+kit-update checks.
+
+The steps run in two lanes of at most four threads each. Place takes eight
+threads and runs alone, after synthesis and the tests that need no build.
+The sign-off, which needs no build either, starts after place, beside a lane
+with the checks of the placed design and the kit-update test, so the run
+never holds more than eight threads. Each step writes its log to
+`build/ci/STEP.log`, and `build/ci/times.txt` gives each step's start,
+length, threads and result. After a failure no further step starts, and
+`make ci` fails once the running steps have ended.
+
+| step | what it runs | start (s) | seconds | threads |
+|---|---|---|---|---|
+| model | model tests | 1 | 6 | 1 |
+| synth | synthesis | 1 | 62 | 4 |
+| checks_bad | bad-input tests of the layout check, IR estimate, IR study, ECO, views, hand-off SDC and DRC windows | 7 | 25 | 2 |
+| place | floorplan to global placement with the flow's checks, and its picture | 63 | 25 | 8 |
+| equivalence | equivalence of the placed netlist with the RTL | 88 | 18 | 4 |
+| signoff | sign-off's lock, design, bench, mutants and coverage | 88 | 378 | 4 |
+| layout | layout check, and the bad-input test of the flow's checks on the placed design | 106 | 17 | 4 |
+| early | sign-off's early checks on the placed DEF | 123 | 183 | 4 |
+| kit_update_bad | bad-input test of the kit update | 306 | 119 | 4 |
+| total | | | 466 | 8 at most |
+
+The figures are from one run of `.ci/run` with an empty HOME, in a fresh
+clone of commit c53788c with an empty build folder, while other jobs ran on
+the machine; it passed every step in 470 s, 466 s of them in `make ci`. The
+lock check was not applicable in that clone, which lacked the locked files,
+and takes under a second. The sign-off step holds the total: it starts when
+place ends and is the longest step, and the other lane ends 41 s before it.
+Before the lanes the same steps ran one after another and took 978 s on a
+quiet machine (model 8 s, signoff 471 s, synth 70 s, place 27 s, layout
+22 s, checks_bad 145 s with the kit-update test, equivalence 22 s, early
+213 s), and 2,663 s on a loaded one.
 
 Stages are redone when the content of their inputs changes. Each layout
 stage runs at its own fixed thread count, whatever target builds it, so one
