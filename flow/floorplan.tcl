@@ -62,19 +62,15 @@ foreach lib [$db getLibs] {
 set site_width [um [$row_site getWidth]]
 set row_height [um [$row_site getHeight]]
 
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_height [expr {round(sqrt($core_area / $floorplan(aspect)) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-# A netlist far under its planned size gives a core too low for the FIFO
-# strip. The core then grows at the same aspect, and the utilization drops.
-set fifo_master [[find_macro [lindex $floorplan(fifo_rows) 0 0]] getMaster]
-set strip_height [expr {[llength $floorplan(fifo_rows)] * ([um [$fifo_master getHeight]] + 2 * $floorplan(halo) + [lindex $floorplan(macro_grid) 1])}]
-if {$core_height < $strip_height} {
-  set core_height [expr {ceil($strip_height / $row_height) * $row_height}]
-  set core_width [expr {round($core_height * $floorplan(aspect) / $site_width) * $site_width}]
-  puts [format "floorplan: the FIFO strip needs a core %.2f um high, so the utilization falls to %.1f%%" \
-    $strip_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+# The outline is the one that chip integration reserves, so the core keeps
+# its size and the utilization moves with the netlist. A netlist that moves
+# it by more than a point stops here, for the outline to be sized again.
+lassign $floorplan(core_size) core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: core %.3f x %.3f um, starting utilization %.2f%%" $core_width $core_height [expr {100 * $utilization}]]
+if {abs($utilization - $floorplan(utilization)) > 0.01} {
+  error [format "floorplan: starting utilization %.2f%% is more than a point from %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]]
 }
 set margin_x $floorplan(core_margin_x)
 set margin_y $floorplan(core_margin_y)
@@ -114,6 +110,7 @@ foreach path $floorplan(window_right) y [list $upper_y $lower_y] {
 
 # fifo strip
 # Literal FIFO on top, record FIFO below, each row a west and an east macro.
+set fifo_master [[find_macro [lindex $floorplan(fifo_rows) 0 0]] getMaster]
 set fifo_width [um [$fifo_master getWidth]]
 set fifo_height [um [$fifo_master getHeight]]
 set east_x [snap_down [expr {$core_urx - $halo - $fifo_width}] $grid_x]

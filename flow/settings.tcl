@@ -18,8 +18,10 @@ set tracks_script $platform/openRoad/make_tracks.tcl
 set rc_script $platform/setRC.tcl
 
 # floorplan
+# The core was sized from the cell area at 53% with a width of 1.5 times its
+# height, and is held at that size.
 set floorplan(utilization) 0.53
-set floorplan(aspect) 1.5
+set floorplan(core_size) {183.870 122.580}
 # The die is the outline that chip integration reserves, 1.5 times as wide
 # as it is tall. The north and south margins are a whole number of rows and M4
 # tracks, the east and west margins a whole number of sites and M3 tracks, so

@@ -335,8 +335,9 @@ def check_settings(checks, settings):
 
     checks.expect(abs(float(value("floorplan(utilization)")) * 100 - UTILIZATION_PCT) < 1e-6,
                   f"settings: utilization {value('floorplan(utilization)')} is {UTILIZATION_PCT / 100}")
-    checks.expect(abs(float(value("floorplan(aspect)")) - ASPECT) < 1e-6,
-                  f"settings: aspect {value('floorplan(aspect)')} is {ASPECT}")
+    width, height = (float(size) for size in value("floorplan(core_size)").split())
+    checks.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+                  f"settings: core size {width:.3f} x {height:.3f} um, aspect {width / height:.4f} is {ASPECT}")
     checks.expect(float(value("floorplan(halo)")) >= HALO_UM,
                   f"settings: halo {value('floorplan(halo)')} um is at least {HALO_UM}")
     checks.expect(float(value("floorplan(pin_channel)")) >= PIN_CHANNEL_UM,
