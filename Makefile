@@ -103,9 +103,6 @@ OWN_CHECKS = check_layout_bad verify_bad ir_offsets ir_offsets_bad ir_study_bad 
   check_eco check_eco_bad kit_update_bad check_views_bad check_handoff_sdc_bad drc_windows_bad macro_paths
 SIGNOFF_PART_NAMES = elaenia_seq eco ir_worst check_layout $(OWN_CHECKS) verify_frozen verify_eco \
   equivalence_route equivalence_eco targets elaenia_seq_eco ir_study ir_listed
-# The study's alignments are solved in fewer parts while the ECO's sign-off
-# runs beside it. Each alignment is solved alone, so the parts change nothing.
-SIGNOFF_STUDY_PARTS = 7
 
 # $(call signoff_whole,CONFIG,NAME) is a part that runs one whole sign-off.
 define signoff_whole
@@ -141,7 +138,7 @@ signoff: final
 	} & \
 	wait $$frozen; \
 	$(call signoff_whole,$(ECO_SIGNOFF_CONFIG),elaenia_seq_eco) & \
-	{ own ir_study IR_STUDY_LAYOUTS=elaenia_seq IR_STUDY_PARTS=$(SIGNOFF_STUDY_PARTS); own ir_listed IR_STUDY_LAYOUTS=elaenia_seq; } & \
+	{ own ir_study IR_STUDY_LAYOUTS=elaenia_seq; own ir_listed IR_STUDY_LAYOUTS=elaenia_seq; } & \
 	wait; \
 	echo "signoff: parts"; sort -k2 -n $(SIGNOFF_PARTS)/times.txt; \
 	grep -h -E '^SIGNOFF ' $(SIGNOFF_DIR)/elaenia_seq.log $(SIGNOFF_DIR)/elaenia_seq_eco.log; \

@@ -3,6 +3,10 @@ include = ["signoff/elaenia_seq_eco.limits.toml", "signoff/elaenia_seq_eco.excep
 
 design = "design.json"
 
+# make signoff runs the sign-off beside other jobs of the build, so every tool
+# gets twice its usual time.
+patience = 2
+
 # The chip's bump map, centred on the block unless -D bump_map names another
 # of the signoff/bumps_*.toml maps, which 'make bump_maps' writes. Power is
 # read from the workload run at TT unless -D power_run or -D power_corner
