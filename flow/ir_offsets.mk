@@ -169,7 +169,7 @@ ir_records:
 	@for map in $(IR_RECORD_MAPS); do \
 	  echo "backpressure $$map --only power,ir -D power_run=backpressure -D bump_map=$$map"; \
 	  echo "ss_corner $$map --only ir -D power_corner=SS -D bump_map=$$map"; \
-	done | xargs -P $(IR_WORST_JOBS) -L 1 sh -c 'out=$(IR_RECORDS_DIR)/$$0_$$1; shift 2; \
+	done | xargs -P $(IR_WORST_JOBS) -L 1 sh -c 'out=$(IR_RECORDS_DIR)/$$0_$$1; shift; \
 	  $(SIGNOFF) run $(ROOT_DIR)/signoff/$(IR_RECORD_CONFIG).toml "$$@" -j $(IR_WORST_THREADS) -v --out $$out > $$out.log 2>&1; true'
 	@status=0; \
 	for record in backpressure ss_corner; do \
