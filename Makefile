@@ -103,6 +103,12 @@ OWN_CHECKS = check_layout_bad verify_bad ir_offsets ir_offsets_bad ir_study_bad 
   check_eco check_eco_bad kit_update_bad check_views_bad check_handoff_sdc_bad drc_windows_bad macro_paths
 SIGNOFF_PART_NAMES = elaenia_seq eco ir_worst check_layout $(OWN_CHECKS) verify_frozen verify_eco \
   equivalence_route equivalence_eco targets elaenia_seq_eco ir_study ir_listed
+# The IR study starts once the checks beside the frozen sign-off have ended,
+# and solves its alignments in eight parts beside the ECO's sign-off. Fourteen
+# parts there, with sign-off's ir at four maps still running, took the
+# machine's 47 GB, and the kernel killed the ECO's sign-off. Each alignment is
+# solved alone, so the parts change nothing in the figures.
+SIGNOFF_STUDY_PARTS = 8
 
 # $(call signoff_whole,CONFIG,NAME) is a part that runs one whole sign-off.
 define signoff_whole
@@ -135,10 +141,12 @@ signoff: final
 	  part targets sh -c 'for netlist in $(FINAL_NETLIST) $(ECO_NETLIST); do \
 	    python3 scripts/check_targets.py --netlist $$netlist || exit 1; done; sh tests/targets_bad/run.sh'; \
 	  wait; \
-	} & \
+	} & checks=$$!; \
 	wait $$frozen; \
 	$(call signoff_whole,$(ECO_SIGNOFF_CONFIG),elaenia_seq_eco) & \
-	{ own ir_study IR_STUDY_LAYOUTS=elaenia_seq; own ir_listed IR_STUDY_LAYOUTS=elaenia_seq; } & \
+	wait $$checks; \
+	own ir_study IR_STUDY_LAYOUTS=elaenia_seq IR_STUDY_PARTS=$(SIGNOFF_STUDY_PARTS); \
+	own ir_listed IR_STUDY_LAYOUTS=elaenia_seq; \
 	wait; \
 	echo "signoff: parts"; sort -k2 -n $(SIGNOFF_PARTS)/times.txt; \
 	grep -h -E '^SIGNOFF ' $(SIGNOFF_DIR)/elaenia_seq.log $(SIGNOFF_DIR)/elaenia_seq_eco.log; \
