@@ -5,7 +5,8 @@ Before design work, the requirements and the plan were read against concrete
 cases, worked step by step and independently of the plan's writing, and only
 faults shown by a failing case were kept. A second reading of the plan added
 four cases (R1 to R4), a reading of the closed layout three more (L1 to L3),
-and a reading of the trial ECO one (E1). Each finding below has its failing
+a reading of the trial ECO one (E1), and a reading of the plan to gate the
+macro clocks four more (9 to 12). Each finding below has its failing
 case, its severity, the fix taken and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
 
@@ -92,6 +93,61 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
        estimated power; the bump pitch is stated in the integration notes.
      - the floorplan IR estimate (records r02 and r07) and the sign-off
        ``ir`` check (records r06 and r07)
+   * - 9
+     - The clock tree step took every macro clock pin off its net and drove
+       all of a macro's pins from one new buffer fed from the first pin's
+       net. With ``wclk`` and ``rclk`` on separate gates, both pins would land
+       on one gate, and with ``rec_ready`` low a transfer written with
+       ``wen_in`` high and ``ren_in`` low would be lost because ``wclk`` does
+       not rise. CI stops at global placement, so this shows first in the
+       routed netlist.
+     - serious
+     - The gate's clock pin, not the macro pin, is taken off the clock net
+       and hung on the register tree, and a macro pin driven by a gate stays
+       on its gate (specification, Scan, clock tree and margins).
+     - the layout check's macro clock rule on the placed, routed and ECO
+       DEFs and its bad-input case (two clocks on one gate), the equivalence
+       proof of the routed and ECO netlists, and sign-off's ``gatesim`` on
+       the routed netlist, whose ``backpressure`` run writes the FIFOs
+       (runs r18 and r19)
+   * - 10
+     - With the gate's clock pin as the balanced sink, the macro pins would
+       be clocked one gate delay after the registers (ICGx1 into 25 fF, about
+       70 ps at FF), and release 1.1's worst FF hold at a macro input,
+       +4.6 ps into ``u_bank2`` ``addr_in[0]``, would go to about -65 ps.
+     - serious
+     - The gate hangs one level above the nearest leaf buffer's input, so
+       the macro pins keep about the register arrival, and the strong gate
+       keeps that offset small. The enables are timed against the earlier
+       gate clock.
+     - sign-off hold at FF on both layouts, and ``make macro_paths`` (worst
+       macro input hold at FF and worst gate enable setup at SS, before and
+       after, in run r18)
+   * - 11
+     - Behind ICGx1 a 25 fF macro clock pin sees about 296 ps of transition
+       at SS even with the gate beside it, past the 227 ps that the macro
+       view characterizes, and up to 330 ps for the east FIFO column, whose
+       gates cannot stand in the blocked pin channel. The ECO keeps the
+       clock tree and could not repair it.
+     - serious
+     - Each macro gate is an ICGx5 (LVT), placed by the tree step on a legal
+       site beside its macro's clock pin.
+     - sign-off's slew and capacitance checks (``electrical``) on both
+       layouts, and the macro clock pin transitions at SS from ``make
+       macro_paths`` (run r18)
+   * - 12
+     - The IR gain holds only while the FIFOs are bypassed. Under east
+       back-pressure both FIFO ports are clocked in every cycle while a
+       backlog drains, and the FIFO strip draws what it drew in release 1.1.
+       The IR study's probes between its points also read up to 0.075 points
+       above its worst.
+     - minor
+     - No IR room is claimed for a faster grade. The workload aim includes
+       the probe margin, and power and IR under back-pressure are computed as
+       a record.
+     - ``make ir_records`` (power and ir with the ``backpressure`` run, and
+       ir with SS power, on the ECO layout at the centred map and the worst
+       map of each rail; run r19)
    * - R1
      - LZ4, one 65,536-byte block with no usable proposals. Its only record
        forms at the last step, while its 4,096 literal words leave first. A

@@ -304,6 +304,12 @@ Requests that meet
      - the read goes first; the write waits one cycle in the write buffer
    * - FIFO entry written and read in one cycle
      - cannot happen: an entry is read at the earliest in the next cycle
+   * - memory macro with no access in a cycle, or a FIFO macro written but
+       not read (east back-pressure)
+     - the clock pin of each idle port does not rise, because each macro
+       clock pin has its own gate enabled by that port's enable; an idle
+       macro keeps its last read word, which no register takes, since read
+       data is taken only in the cycle after a read
    * - counter snapshot while a counter counts
      - the snapshot holds every counter's value before that cycle's count
    * - two protocol errors in one step

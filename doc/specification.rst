@@ -280,6 +280,16 @@ Memories
      - 4 x fakeregfile_128x64 (``u_rec0`` to ``u_rec3``)
      - 128 transfers, one macro for each record slot
 
+Each macro clock pin is driven by a clock gate of its own inside the SRAM
+wrapper (``seq_macro_clock_gate``, an ICGx5 LVT cell, strong enough for the
+25 fF pin), enabled by the access enable that the pin already takes:
+``ce_in`` for a window bank's ``clk``, ``wen_in`` for a FIFO macro's ``wclk``
+and ``ren_in`` for its ``rclk``. A macro is therefore clocked only in cycles
+with an access, and a FIFO macro's write and read ports are clocked apart.
+A macro that is not clocked keeps its read data. The design uses read data
+only in the cycle after a read (the window's read row capture and the FIFO
+landing registers), so the held data is never read.
+
 Window schedule
 ~~~~~~~~~~~~~~~
 
@@ -350,8 +360,9 @@ Clocks
 
 ``clk`` enters at the middle of the south edge. Clock gates (``seq_clock_gate``,
 an integrated clock gate whose test enable is ``scan_en``) sit on each
-pipeline stage group, driven by ``advance``, and on the register banks. The
-macro clock pins are not gated.
+pipeline stage group, driven by ``advance``, and on the register banks. Each
+macro clock pin has its own gate (``seq_macro_clock_gate``, section
+Memories), also with ``scan_en`` as its test enable.
 
 Crossings
 ~~~~~~~~~
@@ -460,7 +471,8 @@ first global placement. A chain holds at most 450 flip-flops (the limit is
 first stage. With 12,337 flip-flops on ``clk`` and 77 on ``apb_pclk`` this
 gives 29 chains (K = 29): 28 on ``clk`` and one on ``apb_pclk``, which takes
 the highest port number. ``scan_en`` has a buffer tree and is the test enable
-of every clock gate. In scan shift both clocks run at 5 ns.
+of every clock gate, the macro clock gates included, so the macros are
+clocked in scan shift. In scan shift both clocks run at 5 ns.
 
 Physical plan
 -------------
@@ -471,13 +483,15 @@ flat timing of the whole block is its sign-off timing.
 Outline
 ~~~~~~~
 
-The core area is the standard-cell area, with every flip-flop counted at its
-scan size, plus the macro outlines, divided by the 53% starting utilization,
-with a width of 1.5 times the height. The die is the outline that chip
-integration reserves for the block, and it is 1.5 times as wide as it is tall
-too. Its north and south margins are 2.16 um (eight rows), and its east and
-west margins 3.24 um (60 sites), wider by half the difference between the
-die's width at that aspect and the core's.
+The core was sized from the standard-cell area, with every flip-flop counted
+at its scan size, plus the macro outlines, divided by the 53% starting
+utilization, with a width of 1.5 times the height. The die is the outline that
+chip integration reserves for the block, and it is 1.5 times as wide as it is
+tall too. Its north and south margins are 2.16 um (eight rows), and its east
+and west margins 3.24 um (60 sites), wider by half the difference between the
+die's width at that aspect and the core's. The outline is held since the
+macro clock gates were added, so the starting utilization moves with the
+netlist, and the floorplan stops if it moves more than one point from 53%.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +499,7 @@ die's width at that aspect and the core's.
    * - figure
      - value
    * - standard cells after synthesis (scan size)
-     - 7,449.7 um2
+     - 7,495.8 um2 (7,449.7 um2 before the macro clock gates)
    * - macros, LEF outlines (4 x 16.72 x 42.0, 6 x 8.36 x 33.6)
      - 4,494.3 um2
    * - core (width x height)
@@ -493,7 +507,7 @@ die's width at that aspect and the core's.
    * - die
      - 190.350 x 126.900 um (24,155.4 um2, aspect 1.5000)
    * - starting utilization
-     - 52.99%
+     - 53.20% (52.99% before the macro clock gates)
 
 The FIFO stacks need a core at least 112.8 um high (three macros of 33.6 um
 with their halos and channels), which the outline leaves with about 10 um to
@@ -532,31 +546,75 @@ Power grid and IR drop
 Signals route on M1 to M7 and the supplies on M8 and M9, which carry the
 block's supply pins. The grid has M1 and M2 rails in every row, M5 straps at
 5.4 um (2.7 um over the window, 1.536 um over the FIFO strip so that every
-macro rail pair is crossed), M6 and M7 straps, and an M8 and M9 mesh, both
-1.6 um wide at a 5.4 um pitch, with M8 running to the die edge and a VDD strap
-on M9 in the east margin. The FIFO strip draws 18 mW from six macros in about
-26 x 115 um, about four times the block's average density, which is why the
-grid is densest there and reaches the east edge.
+macro rail pair is crossed), M6 straps 0.576 um wide, M7 straps in pairs every
+5.4 um (0.544 um at a 1.536 um pitch over the FIFO macros), and an M8 and M9
+mesh of 2.0 um straps at a 6.0 um pitch, the widest that the deck allows. In
+the east margin, from x = 186.24 um to the die edge, M9 runs over every M8
+strap of both nets, so that a bump pad over the east edge feeds both rails.
 
 The static drop is held to 3% of the supply on each rail. The feed model is
 the chip's bump sites on M9: each rail's bumps stand 50 um apart, the two
 rails offset by 25 um, and each bump is a 16 um pad that feeds every strap of
-its net under it, modelled as points 2 um apart along those straps. With the
-map centred on the die, the east VDD bump column's pads cover the last 3.2 um
-of the die, where the margin strap meets them. With the workload's power
-(96.9 mW, 74.4 mW of it in the macros as estimated) the sign-off drop reads
-1.32% on VDD and 1.15% on VSS. The block is one of four engines, and the bump
-map need not be centred on it, so the grid is also held to the limit with the
-map shifted anywhere over one bump pitch. The floorplan estimate then reads at
-most 2.20% on VDD, where the east VDD column feeds nothing, and 2.60% on VSS,
-where only three columns feed it.
+its net under it, modelled as points 2 um apart along those straps. The block
+is one of four engines, and the bump map need not be centred on it, so the
+grid is held to the limit at every alignment of the map over one bump pitch.
+The routed IR study solves 374 of them, and sign-off reads the centred map
+and the three worst alignments of each rail (integration notes, section
+Power).
+
+Power
+~~~~~
+
+Power is read by sign-off in the testbench's workload at TT, with each
+macro's own power from its typical view and 3 mW a macro added as the
+specification's allowance. The macro views charge every edge of a clock pin
+as an access, so before the macro clocks were gated the ten macros drew their
+full clock power in every cycle, and the six FIFO macros drew about 5.5 mW
+each although the FIFOs are bypassed while the east port keeps up. With each
+macro pin clocked only in cycles with an access, the FIFO macros draw little
+in the workload, and the window banks draw in the cycles in which the window
+is read or written.
+
+.. list-table:: Workload power at TT, frozen layout (mW, estimates)
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (r17)
+     - macro clocks gated (r19)
+   * - window banks, 4 macros (own power and 12 mW allowance)
+     - 23.3
+     - 19.5
+   * - literal FIFO, 2 macros (own power and 6 mW allowance)
+     - 17.0
+     - 6.3
+   * - record FIFO, 4 macros (own power and 12 mW allowance)
+     - 34.0
+     - 12.5
+   * - logic, clock tree and clock gates
+     - 22.5
+     - 21.9
+   * - total
+     - 96.9
+     - 60.2
+
+The saving holds only while the east port keeps up. Under back-pressure both
+FIFO ports are clocked in every cycle while a backlog drains, and the FIFO
+strip then draws what it drew before the gates. A production SRAM whose clock
+power depends on its chip enable would also save less than these views show.
 
 Scan, clock tree and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macro clock pins are taken off the clock tree during its build and hung on
-the register tree afterwards, so that the macros are clocked at the register
-arrival. Port registers sit near the mean clock arrival, which the port
+The macro clock gates' clock pins are taken off the clock net during the
+tree build, and each gate is placed on a legal site beside its macro's clock
+pin, past the halo (the east FIFO column's gates stand west of the west
+column, because the channel between the columns is blocked). Once the
+register tree stands, each gate hangs one level above the nearest leaf
+buffer's input, so that the macro pins are clocked at about the register
+arrival and the hold margin at the macro inputs is kept. A macro pin stays on
+its own gate, so a FIFO macro's two clocks are never merged. The enables meet
+the gate's setup at that earlier clock. Every port has a buffer of its own, kept
+through timing repair, so that no port meets logic directly. Port registers sit near the mean clock arrival, which the port
 budgets count from. The frozen flow repairs toward about 50 ps of setup
 margin at SS, which the later kit update (slower replacements for the banned
 AOI and OAI cells, 6 to 10% more wire capacitance) can spend without

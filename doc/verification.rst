@@ -92,7 +92,11 @@ test is ``tests/<test>/run.sh``. The inputs written for it (small DEF, LEF,
 Liberty, netlist, SPEF, SDC and Tcl cases, and the layout test's expected
 lines) are placed in ``tests/cases/<test>/`` beside the workload case. Tests
 that build their inputs as they run, or damage a copy of the installed kit or
-of a built result, have no case folder.
+of a built result, have no case folder. The layout check's case includes a
+window bank clocked by a buffer, one by an ICGx1, a FIFO macro's two clocks
+on one gate and unconnected macro clock pins, and the IR study's case
+includes record reports without an ir check or with a drop line it cannot
+read.
 
 Known weaknesses
 ----------------
@@ -128,11 +132,23 @@ Known weaknesses
   map (run r16). Sign-off's ir check is run at the centred map and the three
   worst alignments of each rail in the study only. The list of those maps is
   held to each layout's worst alignments with a margin of 0.01 points
-  (``make ir_worst``), so sign-off may read a map next to the study's worst
+  (``make ir_listed``), so sign-off may read a map next to the study's worst
   one rather than the worst one itself.
-* Sign-off reads the drop with the power of its TT corner and as a share of
-  0.7 V. At SS the limit of 3% would be 18.9 mV; the worst VDD drop of the
-  study at TT power is 20.2 mV. The drop at SS power was not computed.
+* Sign-off's bars read the drop with the power of its TT corner and as a
+  share of 0.7 V. The drop with the power of the SS corner, and with the
+  ``backpressure`` run as the workload, is read only as a record on the ECO
+  layout at the centred map and the worst map of each rail (``make
+  ir_records``), not at every listed map or on the frozen layout.
+* The macro clock gates are exercised by every testbench run, in RTL and in
+  sign-off's simulations of the netlists. A macro that is not clocked keeps
+  its read data, and the macro models drive unknown read data only when a
+  clock edge meets a low enable, which the gates now prevent outside scan
+  shift. No run checks that a macro keeps its data over idle cycles, because
+  the design never reads it then.
+* Power rests on the fakeram views, which charge every clock edge as an
+  access. The saving of the macro clock gates therefore holds for these
+  views; a production SRAM whose clock power depends on its enable would save
+  less.
 * The hand-off SDC check times the written and the committed constraints in
   two OpenSTA sessions with the same inputs, not in one, and only at SS and
   FF. In shift mode it removes the clock gates' conditional clock arcs from a
