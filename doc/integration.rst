@@ -156,16 +156,18 @@ Clocks
 ``clk`` runs at 1.0 GHz and ``apb_pclk`` at 100 MHz, asynchronous to each
 other. Both carry 30 ps of setup and 8 ps of hold uncertainty. Every crossing
 inside the block goes through a two-flop synchronizer or a held word under a
-synchronized handshake, bounded to 1,000 ps. The memory macros' clock pins
-hang on the register tree, so they take part in the figures below.
+synchronized handshake, bounded to 1,000 ps. Each memory macro clock pin is
+driven by a clock gate of its own, enabled only in cycles with an access, and
+the gates' clock pins hang on the register tree, so the macro pins take part
+in the figures below.
 
 .. csv-table::
    :header: clock, corner, min latency (ps), max latency (ps), skew (ps), mean register arrival (ps)
 
-   ``clk``, SS, 223.9, 291.3, 67.4, 259.0
-   ``clk``, FF, 134.4, 172.2, 37.8, 152.6
-   ``apb_pclk``, SS, 64.6, 77.5, 12.9, 71.0
-   ``apb_pclk``, FF, 37.5, 45.3, 7.8, 41.4
+   ``clk``, SS, 227.7, 298.9, 71.3, 260.9
+   ``clk``, FF, 134.2, 174.1, 39.9, 154.0
+   ``apb_pclk``, SS, 119.1, 139.1, 20.0, 128.9
+   ``apb_pclk``, FF, 68.0, 79.7, 11.8, 73.9
 
 Latency runs from the clock pin to the register and macro clock pins, the
 minimum with the 5% early derate and the maximum with the 5% late one, so the
@@ -173,9 +175,10 @@ skew holds the derate spread too. The top's clock tree must clock the
 neighbours' port registers at the arrival on the block's clock pin plus its
 mean register arrival. The figures are the flow's final report on the ECO
 layout under the updated kit, one corner at a time
-(``build/eco/eco_read/7_final_timing.rpt``, rising edges, run r17). Run r12
-found the sign-off command's mean arrivals within 1 ps of the flow's; run r17
-did not compare them.
+(``build/eco/eco_read/7_final_timing.rpt``, rising edges, run r19). Run r12
+found the sign-off command's mean arrivals within 1 ps of the flow's; runs
+r17 and r19 did not compare them. The earliest ``clk`` pin at SS is the
+clock pin of window bank 1, behind its gate.
 
 In shift mode both clocks run at 5 ns, in phase, from the tester. The clock
 gates pass the clock while ``scan_en`` is high, and the tree reads the same
@@ -200,7 +203,8 @@ Scan
 Every flip-flop is an ``SDFHx1``, stitched into 29 chains by location. Chain
 *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is
 driven by a buffer. ``scan_en`` is 0 in functional operation and 1 for shift,
-and it is also the test enable of every clock gate.
+and it is also the test enable of every clock gate, the macro clock gates
+included, so the macros are clocked in scan shift.
 
 .. csv-table::
    :header: chains, clock, flops, shifted data at ``scan_out``
@@ -222,9 +226,16 @@ The block has one supply, VDD and VSS. Its supply pins are the M9 straps:
 upright, 2.0 um wide at a 6.0 um pitch for each net (VDD from x = 6.24 to
 182.24 um, VSS from 3.24 to 185.24 um, by their outer edges), and in the east
 margin, from x = 186.24 um to the east edge, M9 over each M8 strap (section
-Abutment and keep-out). In the workload the block draws 96.9 mW at TT, 74.4
-mW of it in the macros by their typical views and the specification's 3 mW a
-macro (sign-off run r17), so the figure is an estimate.
+Abutment and keep-out). In the workload the block draws 60.2 mW at TT on the
+frozen layout and 60.6 mW on the ECO layout, 38.3 mW of it in the macros by
+their typical views and the specification's 3 mW a macro (sign-off run r19),
+so the figures are estimates. Each macro clock pin is gated by its access
+enable, and the macro views charge every clock edge as an access, so the FIFO
+macros draw little while the east port keeps up. Under east back-pressure
+both FIFO ports are clocked in every cycle while a backlog drains, and the
+block then draws more (section Power under back-pressure). A production SRAM
+whose clock power depends on its chip enable would save less than the views
+show.
 
 The grid is designed for the chip's bumps on M9. Each rail has a bump every
 50 um in x and y, the VSS map is offset from the VDD map by 25 um in both
@@ -240,15 +251,15 @@ the IR study reads every alignment it solves within it.
 .. csv-table::
    :header: bump map, shift (um), VDD frozen, VDD ECO, VSS frozen, VSS ECO, VDD study, VSS study
 
-   "centred", "(0, 0)", "1.35% (9.5 mV)", "1.35% (9.5 mV)", "1.07% (7.5 mV)", "1.07% (7.5 mV)", "1.33%", "1.07%"
-   "vdd_1", "(3.12, 20)", "2.94% (20.6 mV)", "2.94% (20.6 mV)", "0.69% (4.8 mV)", "0.69% (4.8 mV)", "2.92%", "0.69%"
-   "vdd_2", "(3.12, 28.5)", "2.72% (19.0 mV)", "2.72% (19.0 mV)", "0.72% (5.0 mV)", "0.72% (5.1 mV)", "2.70%", "0.71%"
-   "vdd_3", "(3.12, 10)", "2.69% (18.8 mV)", "2.69% (18.8 mV)", "0.72% (5.0 mV)", "0.72% (5.0 mV)", "2.67%", "0.72%"
-   "vss_1", "(28.12, 46.4)", "0.74% (5.2 mV)", "0.76% (5.3 mV)", "2.41% (16.8 mV)", "2.41% (16.8 mV)", "0.74%", "2.41%"
-   "vss_2", "(28.12, 0)", "0.78% (5.4 mV)", "0.79% (5.5 mV)", "2.31% (16.2 mV)", "2.31% (16.2 mV)", "0.78%", "2.31%"
-   "vss_3", "(28.12, 3.5)", "0.76% (5.3 mV)", "0.77% (5.4 mV)", "2.24% (15.7 mV)", "2.24% (15.7 mV)", "0.75%", "2.24%"
+   "centred", "(0, 0)", "0.72% (5.0 mV)", "0.70% (4.9 mV)", "0.62% (4.3 mV)", "0.63% (4.4 mV)", "0.72%", "0.62%"
+   "vdd_1", "(3.12, 20)", "1.14% (8.0 mV)", "1.14% (8.0 mV)", "0.56% (3.9 mV)", "0.56% (3.9 mV)", "1.13%", "0.56%"
+   "vdd_2", "(3.12, 28.5)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.59% (4.1 mV)", "0.59% (4.1 mV)", "1.03%", "0.59%"
+   "vdd_3", "(3.12, 10)", "1.02% (7.1 mV)", "1.02% (7.1 mV)", "0.54% (3.8 mV)", "0.55% (3.8 mV)", "1.01%", "0.53%"
+   "vss_1", "(28.12, 46.4)", "0.67% (4.7 mV)", "0.65% (4.5 mV)", "0.92% (6.5 mV)", "0.92% (6.5 mV)", "0.67%", "0.92%"
+   "vss_2", "(28.12, 0)", "0.69% (4.8 mV)", "0.67% (4.7 mV)", "0.88% (6.2 mV)", "0.88% (6.2 mV)", "0.69%", "0.88%"
+   "vss_3", "(28.12, 3.5)", "0.68% (4.7 mV)", "0.66% (4.6 mV)", "0.85% (5.9 mV)", "0.85% (6.0 mV)", "0.67%", "0.85%"
 
-The sign-off figures are from run r17 on both layouts; the study figures
+The sign-off figures are from run r19 on both layouts; the study figures
 are ``make ir_study`` on the frozen layout in the same run.
 
 The limit is 3% on each rail. Sign-off's ir check reads the static drop with
@@ -261,7 +272,19 @@ layouts (``make ir_worst``, which selects the map with ``-D bump_map``). The
 worst alignments are those at which the east VDD column has just left the
 die and a VDD row the north edge, or a VSS column and row the same, so that
 the six FIFO macros at the east edge lie about 34 um from the nearest pad of
-the rail in x and y. Probes between the study's points, on the first routed
+the rail in x and y. With the macro clocks gated the FIFO macros draw little
+in the workload, and the worst drop at those maps fell from 2.94% to 1.14%.
+
+Two further readings are kept as records, on the ECO layout at the centred
+map and the worst map of each rail (``make ir_records``, run r19). With the
+testbench's ``backpressure`` run as the workload the block draws 57.9 mW and
+the drop reads at most 1.25% on VDD and 1.01% on VSS. With the power of the
+SS corner the drop reads at most 1.39% of 0.63 V (8.8 mV) on VDD and 1.13%
+on VSS. The back-pressure run holds the east port back only in bursts. A
+backlog that drains for many cycles clocks both FIFO ports in every cycle,
+and the FIFO strip then draws up to what release 1.1 drew with every macro
+clock free (2.94% on VDD at ``vdd_1``), which no run of this release
+computes. A faster grade has to be judged on that state. Probes between the study's points, on the first routed
 layout of this grid, read up to 0.08 points above its worst (run r16), and
 alignments that neither solved are not bounded. In a hierarchy the drop of
 the chip's own grid adds to the block's.
@@ -376,15 +399,15 @@ at SS read the same with and without the change.
 Sign-off coverage
 -----------------
 
-Release 1.1 is signed off by run r17 (section Status of the README). Two of
+Release 1.2 is signed off by run r19 (section Status of the README). Two of
 the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
 run, drawn by the seed. On the ECO layout, which is the GDS handed off, the
-whole run's draw and five further seeds (``make drc_draws``) covered 156 of
-the 260 windows and found no marker beyond the rules that stock blocks break
-too; on the frozen layout the whole run covered 52. The other windows are
-not checked on this grid.
+whole run's draw and further seeds (``make drc_draws``) covered 113 of the
+260 windows and found no marker beyond the rules that stock blocks break too;
+on the frozen layout the whole run covered 52. The other windows are not
+checked.
 
 Its equivalence check of the RTL with the netlist leaves the register
 compare point ``u_trim.s6_records[1]`` to 20,000 random cycles in both runs.
@@ -401,9 +424,12 @@ Open items
 * Sign-off has read the IR drop at the centred map and the three worst
   alignments of each rail in the IR study only (section Power). Probes
   between the study's alignments read up to 0.08 points above its worst.
-* The IR drop is read at TT power as a share of 0.7 V. At the SS supply of
-  0.63 V the same 3% would be 18.9 mV, and the worst VDD drop at TT power is
-  above that; the drop at SS power was not computed.
+* The IR drop with SS power and with the back-pressure run is a record at
+  three maps on the ECO layout only, and a long drain of a FIFO backlog is
+  not computed (section Power).
+* The power saving rests on the fakeram views, which charge every clock edge
+  as an access. A production SRAM whose clock power depends on its enable
+  would save less.
 * The register compare point ``u_trim.s6_records[1]`` is proved only as part
   of the whole design, not register by register (section Sign-off
   coverage).

@@ -179,3 +179,21 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (deck)
      - 8,486 frozen, 8,787 ECO
+   * - r18 macro clocks gated: RTL, clock tree, port buffers, held outline, IR study, macro paths
+     - aaa816e to f239e8a
+     - routed (flow), ECO, IR study on the frozen layout
+     - +96.4 (flow, frozen), +83.3 (flow, ECO)
+     - 0
+     - +8.2 frozen, +8.3 ECO, at FF (flow)
+     - 0
+     - 0 (router)
+     - 8,558 frozen, 8,862 ECO
+   * - r19 whole sign-off of release 1.2, clean build; the ECO's sign-off rerun alone after an out-of-memory kill, then --release
+     - f239e8a
+     - sign-off, IR at six bump maps, SIGNOFF PASS for both; make signoff exit 1 (out of memory)
+     - +110.6 frozen, +100.1 ECO
+     - 0
+     - +8.2 frozen, +8.1 ECO, at FF
+     - 0
+     - 0 (deck)
+     - 8,467 frozen, 8,770 ECO

@@ -21,38 +21,42 @@ chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below is from run r17: `make signoff` on a fresh clone of commit
-4417ad7 (release 1.1) with an empty build folder, which gave SIGNOFF PASS
-for the frozen design (`elaenia_seq`, installed kit) and for the ECO
-(`elaenia_seq_eco`, updated kit), and ran every own check, sign-off's IR
-check at every bump map of `signoff/bump_maps.txt` on both layouts among
-them. The run took 9,722 s and exited 0. Earlier figures are kept in `runs/`.
+Every figure below is from run r19 on a fresh clone of commit f239e8a
+(release 1.2) with an empty build folder. Its `make signoff` gave SIGNOFF PASS
+for the frozen design (`elaenia_seq`, installed kit) and passed every own
+check, sign-off's IR check at every bump map of `signoff/bump_maps.txt` on
+both layouts among them, but exited 1 after 4,402 s: the machine ran out of
+memory and the kernel killed the ECO's sign-off and the IR study. On the same
+build the ECO (`elaenia_seq_eco`, updated kit) was then signed off alone
+(SIGNOFF PASS), the IR study and its list check passed, and `signoff run
+--release` ran on both (section Status). Earlier figures are kept in `runs/`.
+Power and IR figures rest on the macros' typical views and are estimates.
 
 | target | limit | frozen | ECO, updated kit |
 |---|---|---|---|
 | throughput (workload) | 15.5 bytes per cycle or more | 15.96 | 15.96 |
 | latency | 14 cycles (with the specification's condition) | 14 | 14 |
-| size | about 50,000 cells | 49,572 cells, 12,414 flops (SLOTS = 4) | same netlist |
+| size | about 50,000 cells | 50,234 cells, 12,414 flops (SLOTS = 4) | same netlist |
 | outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | unchanged |
-| starting utilization | 53% | 52.99% | |
-| setup, both modes, SS/TT/FF | met | +94.7 ps (func, SS) | +84.7 ps (func, SS) |
-| hold, both modes, SS/TT/FF | met | +4.6 ps (FF) | +8.5 ps (FF) |
-| clock skew at clk port registers | 50 ps | 8.3 ps at SS | 8.8 ps at SS |
-| SLVT share | at most 35% of cells | 6.1% (3,913 of 64,092) | 6.1% (4,151 of 68,358) |
+| starting utilization | 53% | 53.20% | |
+| setup, both modes, SS/TT/FF | met | +110.6 ps (func, SS) | +100.1 ps (func, SS) |
+| hold, both modes, SS/TT/FF | met | +8.2 ps (FF) | +8.1 ps (FF) |
+| clock skew at clk port registers | 50 ps | 17.0 ps at SS | 16.6 ps at SS |
+| SLVT share | at most 35% of cells | 5.2% (3,311 of 63,961) | 5.2% (3,529 of 68,263) |
 | scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | all shift through |
-| static IR drop, centred bump map | 3% per rail | 1.35% VDD, 1.07% VSS | 1.35% VDD, 1.07% VSS |
-| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 2.94% VDD, 0.69% VSS | 2.94% VDD, 0.69% VSS |
-| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 2.72% VDD, 0.72% VSS | 2.72% VDD, 0.72% VSS |
-| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 2.69% VDD, 0.72% VSS | 2.69% VDD, 0.72% VSS |
-| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.74% VDD, 2.41% VSS | 0.76% VDD, 2.41% VSS |
-| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.78% VDD, 2.31% VSS | 0.79% VDD, 2.31% VSS |
-| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.76% VDD, 2.24% VSS | 0.77% VDD, 2.24% VSS |
-| power (workload, TT) | | 96.9 mW (74.4 mW in the macros, an estimate) | 97.3 mW |
-| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 156 of 260 windows over six draws; 0 shorts, 0 opens |
+| static IR drop, centred bump map | 3% per rail | 0.72% VDD, 0.62% VSS | 0.70% VDD, 0.63% VSS |
+| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 1.14% VDD, 0.56% VSS | 1.14% VDD, 0.56% VSS |
+| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 1.03% VDD, 0.59% VSS | 1.03% VDD, 0.59% VSS |
+| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 1.02% VDD, 0.54% VSS | 1.02% VDD, 0.55% VSS |
+| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.67% VDD, 0.92% VSS | 0.65% VDD, 0.92% VSS |
+| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.69% VDD, 0.88% VSS | 0.67% VDD, 0.88% VSS |
+| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.68% VDD, 0.85% VSS | 0.66% VDD, 0.85% VSS |
+| power (workload, TT) | at most 70 mW (aim) | 60.2 mW (38.3 mW in the macros) | 60.6 mW |
+| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 113 of 260 windows over three draws; 0 shorts, 0 opens |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same |
 | mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same |
-| banned cells after the kit update | none | | 0 (4,050 replaced by 8,316 cells, 1 SLVT flip-flop swapped to LVT) |
-| other instances changed by the ECO | at most 3% | | 0 of 67,253 (0.00%) |
+| banned cells after the kit update | none | | 0 (4,091 replaced by 8,393 cells, 2 SLVT flip-flops swapped to LVT) |
+| other instances changed by the ECO | at most 3% | | 0 of 67,122 (0.00%) |
 | macros, pins, outline moved by the ECO | none | | none |
 
 ## Building
@@ -70,13 +74,16 @@ them. The run took 9,722 s and exited 0. Earlier figures are kept in `runs/`.
 | `make ir_study` | the IR drop of both routed layouts at 374 alignments of the bump map, with sign-off's workload power, and the three worst alignments of each rail |
 | `make bump_maps` | the sign-off bump maps that `signoff/bump_maps.txt` lists: centred, and the three worst alignments of each rail |
 | `make ir_worst` | sign-off's IR check on both layouts at each of those alignments but the centred one, which the whole runs read |
+| `make ir_listed` | holds `signoff/bump_maps.txt` to the study's worst alignments |
+| `make ir_records` | power and IR on the ECO layout with the testbench's back-pressure run, and IR with the power of the SS corner, at the centred map and the worst map of each rail, as records |
 | `make eco` | the kit update into `build/eco/asap7` and the ECO on the frozen routed database |
 | `make handoff` | GDS, netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, and the SDC of each mode with its port budgets resolved, into `build/handoff`, then the checks of the views and of the SDC |
 | `make check_handoff_sdc` | the hand-off SDC read in OpenSTA alone, and its slack against the committed SDC's |
 | `make handoff_views` | copies the abstract and the timing models into `views/` |
 | `make check_eco` | the ECO held to its targets against the frozen layout |
+| `make macro_paths` | the worst hold path into a macro input, the worst enable setup path into a macro clock gate and the macro clock transitions, on both layouts at SS and FF |
 | `make drc_draws` | sign-off's DRC on the ECO layout with five further seeds, and the count of windows covered |
-| `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, and every own check, among them the IR study on the frozen layout and sign-off's IR check at every listed bump map on both layouts; exits 0 only on SIGNOFF PASS for both with every own check passing |
+| `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, and every own check, among them the IR study on the frozen layout and sign-off's IR check at every listed bump map on both layouts, side by side where they are independent (one whole sign-off at a time), with each part's log and time in `build/signoff/parts`; exits 0 only on SIGNOFF PASS for both with every own check passing |
 
 `make ci` runs the model tests, `signoff run signoff/elaenia_seq.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement (which
@@ -115,7 +122,11 @@ the machine; it passed every step in 470 s, 466 s of them in `make ci`. The
 lock check was not applicable in that clone, which lacked the locked files,
 and takes under a second. The sign-off step holds the total: it starts when
 place ends and is the longest step, and the other lane ends 41 s before it.
-Before the lanes the same steps ran one after another and took 978 s on a
+Later runs of `.ci/run` on fresh clones passed in 816 s at commit 0599304,
+beside an IR study of eight processes and a sign-off run of ten (811 s in
+`make ci`, the sign-off step 609 s), and in 724 s at commit acfa7a3, beside
+six DRC draws (721 s in `make ci`, the sign-off step 615 s). Before the lanes the same steps ran one
+after another and took 978 s on a
 quiet machine (model 8 s, signoff 471 s, synth 70 s, place 27 s, layout
 22 s, checks_bad 145 s with the kit-update test, equivalence 22 s, early
 213 s), and 2,663 s on a loaded one.
@@ -159,25 +170,46 @@ integration needs.
 
 ## Status
 
-Release 1.1 is commit 4417ad7. Run r17 built it from an empty build folder
-and gave SIGNOFF PASS for the frozen design under the installed kit and for
-the ECO under the late kit release. `signoff run --release` then gave SIGNOFF PASS for both on the same build, at the same commit, one at a time. The RTL is frozen (RTL
-of 9d6d498); release 1.1 changes the power grid only (run r16), so that the
-block holds the IR limit at every alignment of the chip's bump array that
-sign-off read.
+Release 1.2 is commit f239e8a. It gates each SRAM macro's clock pin with a
+clock gate of its own, enabled by the access enable that the pin already
+takes, so that the macros are clocked only in cycles with an access (RTL
+frozen at aaa816e; runs r18 and r19). The clock tree step hangs the gates on
+the register tree in place of the macro pins and keeps every port's buffer,
+and the core is held at its release size. Workload power at TT fell from
+96.9 mW to 60.2 mW (frozen) and the worst static drop at the listed bump maps
+from 2.94% to 1.14%, with function, latency, throughput, memories, outline
+and pins unchanged.
+
+Run r19 gave SIGNOFF PASS for both configurations on one build of the
+release commit: the frozen design inside `make signoff`, and the ECO alone
+after the kernel had killed its first sign-off for want of memory.
+`signoff run --release` then gave SIGNOFF PASS for both, one at a time
+(29 and 31 checks passed). Because `make signoff`
+itself exited 1, release 1.2 does not meet the bar of one clean `make
+signoff` that exits 0. `make signoff` now starts the IR study later and in
+fewer parts (commit 5d1cfb3), and that order has not yet been run whole.
 
 `signoff/pending` is empty.
 
 Open:
 
+- A whole `make signoff` of the release with exit 0, in the order of commit
+  5d1cfb3.
+- Sign-off's DRC has covered 113 of the ECO layout's 260 windows
+  (the whole run's draw and further seeds of `make drc_draws`) and 52 of the
+  frozen layout's; the other windows are not checked.
 - Sign-off's IR check has read the centred map and the three worst
   alignments of each rail in the IR study; elsewhere the figures are the
   study's, which solves 374 alignments, and probes between its points read
-  up to 0.08 points more (run r16). The worst VDD drop, 2.94%, is above the
-  2.7% that the grid was aimed at.
-- Sign-off's DRC has covered 156 of the ECO layout's 260 windows on this
-  grid (the whole run's draw and seeds 1 to 5 of `make drc_draws`, no
-  marker), and 52 of the frozen layout's; the other windows are not checked.
+  up to 0.08 points more (run r16). IR with the back-pressure run and at SS
+  is read only as a record, at three maps on the ECO layout (run r19).
+- The testbench's back-pressure run holds the east port back only in
+  bursts; a backlog draining for many cycles, with both FIFO ports clocked in
+  every cycle, draws up to release 1.1's power, which no run computes for
+  this release.
+- The power saving rests on the fakeram views, which charge every clock
+  edge as an access. A production SRAM whose clock power depends on its
+  enable would save less.
 - The register compare point `u_trim.s6_records[1]` rests on random cycles
   in sign-off's own check on both layouts; the
   equivalence tool proves the routed and ECO netlists equal to the RTL as a
