@@ -404,7 +404,7 @@ the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
 run, drawn by the seed. On the ECO layout, which is the GDS handed off, the
-whole run's draw and further seeds (``make drc_draws``) covered 113 of the
+whole run's draw and further seeds (``make drc_draws``) covered 144 of the
 260 windows and found no marker beyond the rules that stock blocks break too;
 on the frozen layout the whole run covered 52. The other windows are not
 checked.

@@ -285,7 +285,7 @@ Further draws on the ECO layout are in the section below.
      - new
      - covered so far
      - judged markers
-   * - whole run (``--release`` and ``--record`` runs draw the same)
+   * - whole run (the ``--record`` and ``--release`` runs draw the same)
      - 52
      - 52
      - 52
@@ -300,10 +300,38 @@ Further draws on the ECO layout are in the section below.
      - 24
      - 113
      - 0
+   * - seed 3
+     - 52
+     - 18
+     - 131
+     - 0
+   * - seed 4
+     - 52
+     - 13
+     - 144
+     - 0
 
-Seeds 3, 4 and 11 to 14 were running when the session ended and did not
-finish, so 147 windows of the ECO layout are unread on this layout, and 208
-of the frozen layout. ``make drc_draws`` with more seeds reads them.
+Seeds 5 to 20, and seeds 11 to 14 started beside them, were stopped unfinished
+when the session ended, so 116 windows of the ECO layout are unread, and
+208 of the frozen layout. Unread windows of the ECO layout, by row of 10 um
+from the south edge (row 0) and column of 10 um from the west edge
+(column 0):
+
+.. code-block:: text
+
+   row 12: columns 0 1 2 3 4 6 10 11 12 13 16 17 18 19
+   row 11: columns 0 2 4 6 7 10 11 12 16 17 19
+   row 10: columns 0 5 9 10 11 15 17 18 19
+   row 9:  columns 1 3 4 5 6 7 8 10 11 15 16 17 18 19
+   row 8:  columns 6 7 8 10 11 16 17 18 19
+   row 7:  columns 7 8 10 11 12 15 16 17 18 19
+   row 6:  columns 0 7 8 10 12 14 15 18 19
+   row 5:  columns 6 7 11 17 18 19
+   row 4:  columns 0 6 7 8 10 11 15 17 18 19
+   row 3:  columns 0 8 9 17 18 19
+   row 2:  columns 0 1 3 9 17 18 19
+   row 1:  columns 2 3 17 19
+   row 0:  columns 0 1 4 9 11 16 19
 
 Not run
 -------
