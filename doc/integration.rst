@@ -228,7 +228,8 @@ upright, 2.0 um wide at a 6.0 um pitch for each net (VDD from x = 6.24 to
 margin, from x = 186.24 um to the east edge, M9 over each M8 strap (section
 Abutment and keep-out). In the workload the block draws 60.2 mW at TT on the
 frozen layout and 60.6 mW on the ECO layout, 38.3 mW of it in the macros by
-their typical views and the specification's 3 mW a macro (sign-off run r19),
+their typical views and the specification's 3 mW a macro (sign-off runs r19
+and r20),
 so the figures are estimates. Each macro clock pin is gated by its access
 enable, and the macro views charge every clock edge as an access, so the FIFO
 macros draw little while the east port keeps up. Under east back-pressure
@@ -259,8 +260,10 @@ the IR study reads every alignment it solves within it.
    "vss_2", "(28.12, 0)", "0.69% (4.8 mV)", "0.67% (4.7 mV)", "0.88% (6.2 mV)", "0.88% (6.2 mV)", "0.69%", "0.88%"
    "vss_3", "(28.12, 3.5)", "0.68% (4.7 mV)", "0.66% (4.6 mV)", "0.85% (5.9 mV)", "0.85% (6.0 mV)", "0.67%", "0.85%"
 
-The sign-off figures are from run r19 on both layouts; the study figures
-are ``make ir_study`` on the frozen layout in the same run.
+The sign-off figures are from run r19 on both layouts, and run r20 of the
+release commit read the same on the same layouts; the study figures are
+``make ir_study`` on the frozen layout in run r19, and run r20's study gave
+the same table of 374 alignments.
 
 The limit is 3% on each rail. Sign-off's ir check reads the static drop with
 the workload's power at TT and the bump pads of the map as sources, as a
@@ -399,7 +402,7 @@ at SS read the same with and without the change.
 Sign-off coverage
 -----------------
 
-Release 1.2 is signed off by run r19 (section Status of the README). Two of
+Release 1.2 is signed off by run r20 (section Status of the README). Two of
 the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole

@@ -197,3 +197,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (deck)
      - 8,467 frozen, 8,770 ECO
+   * - r20 whole make signoff of release 1.2, clean build, exit 0; then --release
+     - d8c1ee5
+     - sign-off, IR at six bump maps and release bars, SIGNOFF PASS for both; make signoff exit 0
+     - +110.6 frozen, +100.1 ECO
+     - 0
+     - +8.2 frozen, +8.1 ECO, at FF
+     - 0
+     - 0 (deck)
+     - 8,467 frozen, 8,770 ECO

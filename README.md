@@ -21,15 +21,14 @@ chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below is from run r19 on a fresh clone of commit f239e8a
-(release 1.2) with an empty build folder. Its `make signoff` gave SIGNOFF PASS
-for the frozen design (`elaenia_seq`, installed kit) and passed every own
-check, sign-off's IR check at every bump map of `signoff/bump_maps.txt` on
-both layouts among them, but exited 1 after 4,402 s: the machine ran out of
-memory and the kernel killed the ECO's sign-off and the IR study. On the same
-build the ECO (`elaenia_seq_eco`, updated kit) was then signed off alone
-(SIGNOFF PASS), the IR study and its list check passed, and `signoff run
---release` ran on both (section Status). Earlier figures are kept in `runs/`.
+Every figure below is from run r20 on a fresh clone of commit d8c1ee5
+(release 1.2) with an empty build folder. Its `make signoff` exited 0 after
+6,604 s: SIGNOFF PASS for the frozen design (`elaenia_seq`, installed kit)
+and for the ECO (`elaenia_seq_eco`, updated kit), and every own check
+passing, sign-off's IR check at every bump map of `signoff/bump_maps.txt` on
+both layouts among them. `signoff run --release` then passed on both, one at
+a time (section Status). Both layouts equal run r19's, whose figures are the
+same. Earlier figures are kept in `runs/`.
 Power and IR figures rest on the macros' typical views and are estimates.
 
 | target | limit | frozen | ECO, updated kit |
@@ -170,31 +169,28 @@ integration needs.
 
 ## Status
 
-Release 1.2 is commit f239e8a. It gates each SRAM macro's clock pin with a
+Release 1.2 is commit d8c1ee5. It gates each SRAM macro's clock pin with a
 clock gate of its own, enabled by the access enable that the pin already
 takes, so that the macros are clocked only in cycles with an access (RTL
-frozen at aaa816e; runs r18 and r19). The clock tree step hangs the gates on
+frozen at aaa816e; runs r18 to r20). The clock tree step hangs the gates on
 the register tree in place of the macro pins and keeps every port's buffer,
 and the core is held at its release size. Workload power at TT fell from
 96.9 mW to 60.2 mW (frozen) and the worst static drop at the listed bump maps
 from 2.94% to 1.14%, with function, latency, throughput, memories, outline
-and pins unchanged.
+and pins unchanged. `make signoff` runs its parts side by side and starts
+the IR study once sign-off's IR check at the bump maps has passed, so that
+the machine's memory holds the study and the ECO's sign-off together.
 
-Run r19 gave SIGNOFF PASS for both configurations on one build of the
-release commit: the frozen design inside `make signoff`, and the ECO alone
-after the kernel had killed its first sign-off for want of memory.
-`signoff run --release` then gave SIGNOFF PASS for both, one at a time
-(29 and 31 checks passed). Because `make signoff`
-itself exited 1, release 1.2 does not meet the bar of one clean `make
-signoff` that exits 0. `make signoff` now starts the IR study later and in
-fewer parts (commit 5d1cfb3), and that order has not yet been run whole.
+Run r20, one `make signoff` of the release commit on an empty build folder,
+exited 0 with SIGNOFF PASS for both configurations and every own check
+passing. `signoff run --release` then gave SIGNOFF PASS for both, one at a
+time (29 and 31 checks passed). Run r19, on commit f239e8a with the same
+layouts, had exited 1 when the machine ran out of memory.
 
 `signoff/pending` is empty.
 
 Open:
 
-- A whole `make signoff` of the release with exit 0, in the order of commit
-  5d1cfb3.
 - Sign-off's DRC has covered 144 of the ECO layout's 260 windows
   (the whole run's draw and further seeds of `make drc_draws`) and 52 of the
   frozen layout's; the other windows are not checked.
