@@ -407,10 +407,12 @@ the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
 run, drawn by the seed. On the ECO layout, which is the GDS handed off, the
-whole run's draw and further seeds (``make drc_draws``) covered 144 of the
-260 windows and found no marker beyond the rules that stock blocks break too;
-on the frozen layout the whole run covered 52. The other windows are not
-checked.
+whole run's draw and twenty further seeds (``make drc_draws``) covered 203
+of the 260 windows and found no marker beyond the rules that stock blocks
+break too; on the frozen layout the whole run covered 52. The other windows
+are not checked: of the ECO layout's 57, 39 lie wholly or partly over an SRAM
+macro and 8 in the 0.35 um column at the east edge (run r20's record lists
+them).
 
 Its equivalence check of the RTL with the netlist leaves the register
 compare point ``u_trim.s6_records[1]`` to 20,000 random cycles in both runs.

@@ -312,8 +312,10 @@ Further draws on the ECO layout are in the section below.
      - 0
 
 Seeds 5 to 20, and seeds 11 to 14 started beside them, were stopped unfinished
-when the session ended, so 116 windows of the ECO layout are unread, and
-208 of the frozen layout. Unread windows of the ECO layout, by row of 10 um
+when the session ended, so 116 windows of the ECO layout were unread at the
+end of this run, and 208 of the frozen layout. Seeds 5 to 20 were run in
+full later, on the same ECO layout; the count after each is in the record
+of r20. Unread windows of the ECO layout, by row of 10 um
 from the south edge (row 0) and column of 10 um from the west edge
 (column 0):
 

@@ -98,10 +98,138 @@ DRC draws
 ---------
 
 Both whole runs and the two ``--release`` runs read the same 52 windows of
-each layout as r19, with no judged marker. Further draws of sign-off's DRC
-on the ECO layout (seeds 5 to 20) ran beside this run and after it; they are
-recorded in the section DRC of r19's record, which holds the count after
-each draw.
+each layout as r19, with no judged marker. Further draws of sign-off's DRC on
+the ECO layout (``signoff run signoff/elaenia_seq_eco.toml --only drc --seed
+N``, the command of ``make drc_draws``, two or four at a time at 2 or 3
+threads each) ran beside this run and after it, on a working build whose ECO
+DEF has the same sha256 as this run's. Seeds 1 to 4 are r19's. Twenty draws
+are now done, which ends the draws; the count is ``scripts/drc_windows.py``
+over the whole run and seeds 1 to 20.
+
+.. list-table:: DRC windows on the ECO layout (260 windows of 10 um)
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - new
+     - covered so far
+     - judged markers
+   * - whole run and seeds 1 to 4 (r19)
+     - 52 each
+     - 
+     - 144
+     - 0
+   * - seed 5
+     - 52
+     - 12
+     - 156
+     - 0
+   * - seed 6
+     - 52
+     - 10
+     - 166
+     - 0
+   * - seed 7
+     - 52
+     - 3
+     - 169
+     - 0
+   * - seed 8
+     - 52
+     - 7
+     - 176
+     - 0
+   * - seed 9
+     - 52
+     - 1
+     - 177
+     - 0
+   * - seed 10
+     - 52
+     - 1
+     - 178
+     - 0
+   * - seed 11
+     - 52
+     - 7
+     - 185
+     - 0
+   * - seed 12
+     - 52
+     - 1
+     - 186
+     - 0
+   * - seed 13
+     - 52
+     - 2
+     - 188
+     - 0
+   * - seed 14
+     - 52
+     - 7
+     - 195
+     - 0
+   * - seed 15
+     - 52
+     - 2
+     - 197
+     - 0
+   * - seed 16
+     - 52
+     - 2
+     - 199
+     - 0
+   * - seed 17
+     - 52
+     - 3
+     - 202
+     - 0
+   * - seed 18
+     - 52
+     - 1
+     - 203
+     - 0
+   * - seed 19
+     - 52
+     - 0
+     - 203
+     - 0
+   * - seed 20
+     - 52
+     - 0
+     - 203
+     - 0
+
+Each draw left 82,383 to 90,745 markers in the 12 to 14 rules that stock
+blocks break too, which sign-off does not judge.
+
+The new windows per draw fell from 12 to none, so the draws do not reach
+every window evenly, and 57 windows of the ECO layout stay unread. By the
+macros' outlines in the DEF, 39 of them lie wholly (7) or partly (32) over
+an SRAM macro, and 8 of the other 18 lie in the last column, which is
+0.35 um wide at the east edge of the die. Unread windows, by row of 10 um
+from the south edge (row 0) and column of 10 um from the west edge (column
+0), with ``#`` for a window read:
+
+.. code-block:: text
+
+   row 12: .#..######..####....  unread columns: 0 2 3 10 11 16 17 18 19
+   row 11: ######..###..######.  unread columns: 6 7 11 12 19
+   row 10: ##########..######..  unread columns: 10 11 18 19
+   row  9: ######..##..#####..#  unread columns: 6 7 10 11 17 18
+   row  8: #######.###.######..  unread columns: 7 11 18 19
+   row  7: #######.##.####.#...  unread columns: 7 10 15 17 18 19
+   row  6: ########.######.##..  unread columns: 8 15 18 19
+   row  5: ######..###.#####...  unread columns: 6 7 11 17 18 19
+   row  4: ######...#..######..  unread columns: 6 7 8 10 11 18 19
+   row  3: #################..#  unread columns: 17 18
+   row  2: #################..#  unread columns: 17 18
+   row  1: ####################  unread columns:
+   row  0: .########.##########  unread columns: 0 9
+
+The script places each window by the 10 um square that holds most of its
+cut's shapes; in every draw the 52 windows fell on 52 different squares. The
+frozen layout has only the whole runs' 52 windows.
 
 Not run
 -------

@@ -51,7 +51,7 @@ Power and IR figures rest on the macros' typical views and are estimates.
 | static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.69% VDD, 0.88% VSS | 0.67% VDD, 0.88% VSS |
 | static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.68% VDD, 0.85% VSS | 0.66% VDD, 0.85% VSS |
 | power (workload, TT) | at most 70 mW (aim) | 60.2 mW (38.3 mW in the macros) | 60.6 mW |
-| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 144 of 260 windows over five draws; 0 shorts, 0 opens |
+| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 203 of 260 windows over 21 draws; 0 shorts, 0 opens |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same |
 | mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same |
 | banned cells after the kit update | none | | 0 (4,091 replaced by 8,393 cells, 2 SLVT flip-flops swapped to LVT) |
@@ -191,9 +191,11 @@ layouts, had exited 1 when the machine ran out of memory.
 
 Open:
 
-- Sign-off's DRC has covered 144 of the ECO layout's 260 windows
-  (the whole run's draw and further seeds of `make drc_draws`) and 52 of the
-  frozen layout's; the other windows are not checked.
+- Sign-off's DRC has covered 203 of the ECO layout's 260 windows (the
+  whole run's draw and twenty further seeds of `make drc_draws`, run r20) and
+  52 of the frozen layout's; the other windows are not checked. The last
+  draws found no new window; 39 of the 57 unread windows lie over an SRAM
+  macro, wholly or partly.
 - Sign-off's IR check has read the centred map and the three worst
   alignments of each rail in the IR study; elsewhere the figures are the
   study's, which solves 374 alignments, and probes between its points read
