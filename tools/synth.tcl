@@ -3,6 +3,9 @@ set top $::env(SYNTH_TOP)
 set out_dir $::env(SYNTH_DIR)
 set report_dir $out_dir/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(SYNTH_PLATFORM)] && $::env(SYNTH_PLATFORM) ne ""} {
+    set platform $::env(SYNTH_PLATFORM)
+}
 file mkdir $report_dir
 
 set_thread_count $::env(SYNTH_THREADS)
@@ -28,6 +31,13 @@ set_dont_use {
     asap7sc7p5t_SEQ_RVT_*/* asap7sc7p5t_SEQ_SLVT_*/*
     DFFHQNx2_* DFFHQNx3_* DFFLQNx2_* DFFLQNx3_* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
     SDFH* SDFL* DHLx* DLLx*
+}
+
+# An updated kit lists the cells that it bans, and none may be mapped.
+if {[file exists $platform/dont_use.tcl]} {
+    source $platform/dont_use.tcl
+    set_dont_use $kit_dont_use
+    puts "banned cells excluded: [llength $kit_dont_use]"
 }
 
 # sources
@@ -62,7 +72,12 @@ if {[llength $clock_gates]} {
 puts "clock gates kept: [llength $clock_gates]"
 
 set start [clock seconds]
-synthesize -effort high -stages $out_dir/stages
+# A grade that must fit a fixed outline asks for the smallest build that meets its clock.
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+    set goal [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize -effort high {*}$goal -stages $out_dir/stages
 set seconds [expr {[clock seconds] - $start}]
 
 write_netlist $out_dir/$top.v
