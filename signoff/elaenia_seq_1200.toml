@@ -1,0 +1,135 @@
+include = ["signoff/elaenia_seq_1200.limits.toml", "signoff/bumps_$bump_map.toml",
+  "signoff/grade_1200/power_run_$power_run.toml", "signoff/power_corner_$power_corner.toml"]
+
+design = "design_1200.json"
+
+# make signoff runs the sign-off beside other jobs of the build, so every tool
+# gets twice its usual time.
+patience = 2
+
+# The chip's bump map, centred on the block unless -D bump_map names another
+# of the signoff/bumps_*.toml maps. Power is read from the workload run at TT
+# unless -D power_run or -D power_corner names another of the
+# signoff/grade_1200/power_run_*.toml or signoff/power_corner_*.toml files.
+[vars]
+bump_map = "centred"
+power_run = "workload"
+power_corner = "TT"
+
+# The 1.2 GHz grade, built on the updated kit from synthesis on.
+[files]
+synth = "build/grade_1200/synth/elaenia_seq.v"
+def = "build/grade_1200/pnr/final.def"
+gds = "build/grade_1200/pnr/final.gds"
+
+# Each locked corner takes the Liberty files and extraction rules of the
+# updated kit, which the grade's build writes into its own folder.
+[[corner]]
+name = "SS"
+lib = [
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz",
+]
+rcx = "build/grade_1200/kit/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = [
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz",
+]
+rcx = "build/grade_1200/kit/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = [
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+  "build/grade_1200/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz",
+]
+rcx = "build/grade_1200/kit/asap7/rcx_patterns.rules"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1200/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1200/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after the floorplan"
+
+# the specification's latency bound, over the workload's steps that meet its condition
+[[goal]]
+figure = "bench_latency_cycles"
+max = 14
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned and no register is wider than 8 bits, so these bits are ignored as the interface states"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is an outside pin, synchronized by two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.stage1"]
+modes = ["func"]
+reason = "the APB reset is an outside pin, synchronized by two flops on apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.active_state", "u_regs.idle_status", "u_regs.reset_status", "u_regs.sticky"]
+reason = "snapshot acknowledge toggle, ACTIVE, IDLE, CORE_RESET and the sticky error bits: single bits from the core into the APB side, each through seq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_regs.snapshot_request"]
+reason = "CTRL.ENABLE and the snapshot request toggle: single bits from the APB side into the core, each through seq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_bank"]
+to = ["u_regs.response_data"]
+reason = "the counter snapshot bank is held stable from the acknowledge until the next request, and the APB side reads it only through a gate driven by the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ctrl_format", "u_regs.min_match", "u_regs.prop_delay"]
+reason = "the configuration words are held stable while ENABLE or ACTIVE is set, and the core samples them only at a capture, which follows the synchronized ENABLE"
+
+# The grade's abstract and timing models are committed, and make handoff
+# GRADE=1200 writes them again from the grade's routed database.
+[[rebuilt]]
+committed = "views/grade_1200/elaenia_seq.lef"
+built = "build/grade_1200/handoff/elaenia_seq.lef"
+
+[[rebuilt]]
+committed = "views/grade_1200/elaenia_seq_*.lib"
+built = "build/grade_1200/handoff/elaenia_seq_*.lib"
