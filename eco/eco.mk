@@ -122,9 +122,12 @@ MACRO_PATHS_DIR ?= $(BUILD_DIR)/macro_paths
 
 .PHONY: macro_paths
 
-macro_paths: $(RESULTS_DIR)/6_route.odb $(ECO_DIR)/eco.odb
+# Each run is a layout's name, its database and its kit. A grade names its own.
+MACRO_PATHS_RUNS ?= frozen:$(RESULTS_DIR)/6_route.odb:$(KIT_DIR) eco:$(ECO_DIR)/eco.odb:$(ECO_KIT)
+
+macro_paths: $(foreach run,$(MACRO_PATHS_RUNS),$(word 2,$(subst :, ,$(run))))
 	@rm -rf $(MACRO_PATHS_DIR) && mkdir -p $(MACRO_PATHS_DIR)
-	@for run in frozen:$(RESULTS_DIR)/6_route.odb:$(KIT_DIR) eco:$(ECO_DIR)/eco.odb:$(ECO_KIT); do \
+	@for run in $(MACRO_PATHS_RUNS); do \
 	  IFS=: read layout database kit <<< "$$run"; \
 	  for corner in SS FF; do \
 	    dir=$(MACRO_PATHS_DIR)/$${layout}_$$corner; mkdir -p $$dir; \

@@ -13,6 +13,7 @@ ECO_CHECK_REPLACEMENT ?= ^eco_(?P<name>.+)_[0-9]+$$
 
 # hand-off outputs
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_SDC_DIR ?= $(ROOT_DIR)/constraints
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_NAME = $(DESIGN_NAME)
@@ -35,7 +36,8 @@ HANDOFF_CELL_LIBS = $(addprefix $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_,AO_*VT_%COR
   INVBUF_*VT_%CORNER%_nldm_220122.lib.gz OA_*VT_%CORNER%_nldm_211120.lib.gz SEQ_*VT_%CORNER%_nldm_220123.lib \
   SIMPLE_*VT_%CORNER%_nldm_211120.lib.gz)
 
-.PHONY: check_eco check_eco_bad handoff handoff_views check_views_bad check_handoff_sdc check_handoff_sdc_bad
+.PHONY: check_eco check_eco_bad handoff handoff_views check_views_bad check_handoff_sdc check_handoff_sdc_bad \
+  check_abstract check_abstract_bad
 
 # eco targets
 check_eco: $(ECO_CHECK_FROZEN) $(ECO_CHECK_DEF) $(ECO_CHECK_NETLIST) $(ECO_CHECK_BANNED)
@@ -65,7 +67,7 @@ handoff: $(HANDOFF_FILES)
 # goes to sdc_summary.txt in the hand-off folder.
 define check_handoff_sdc
 	python3 $(ROOT_DIR)/scripts/check_handoff_sdc.py --dir $(HANDOFF_DIR) --name $(HANDOFF_NAME) \
-	  --committed $(ROOT_DIR)/constraints --modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CHECK_CORNERS)' \
+	  --committed $(HANDOFF_SDC_DIR) --modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CHECK_CORNERS)' \
 	  --liberty '$(HANDOFF_CELL_LIBS)' --macros '$(SYNTH_MACRO_LIBS)' --jobs $(HANDOFF_THREADS)
 endef
 
@@ -79,7 +81,7 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(HANDOFF_GDS_IN)
 # The constraints of each mode are written with their port budgets resolved
 # on the ECO layout, because the top's timer lacks the procedures that the
 # committed files source.
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(ROOT_DIR)/constraints/%.sdc $(HANDOFF_DB) $(HANDOFF_SPEFS) \
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_DB) $(HANDOFF_SPEFS) \
   $(FLOW_DIR)/settings.tcl $(ROOT_DIR)/eco/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@start=$$(date +%s); \
@@ -126,3 +128,14 @@ $(HANDOFF_FILES): private NUM_CORES = $(HANDOFF_THREADS)
 handoff_views: $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_LIBS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
+
+# abstract of a grade
+# A grade shares the slot of the 1.0 GHz design, so its abstract must keep
+# that design's outline, pins, pin layers and supply pins.
+ABSTRACT_REFERENCE ?= $(ROOT_DIR)/views/elaenia_seq.lef
+
+check_abstract: $(HANDOFF_DIR)/$(HANDOFF_NAME).lef
+	python3 $(ROOT_DIR)/scripts/check_abstract.py --reference $(ABSTRACT_REFERENCE) --grade $<
+
+check_abstract_bad:
+	sh $(ROOT_DIR)/tests/abstract_bad/run.sh

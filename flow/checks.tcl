@@ -122,3 +122,17 @@ proc check_supplies {args} {
   }
   puts "supplies: $pins supply pins on their nets, both grids in one piece"
 }
+
+# An updated kit names the cells that it bans, and no repair may use them.
+proc exclude_banned_cells {} {
+  if {![info exists ::banned_cells_file]} {
+    return
+  }
+  source $::banned_cells_file
+  set cells [get_lib_cells -quiet $kit_dont_use]
+  if {[llength $cells] == 0} {
+    error "banned cells: none of the [llength $kit_dont_use] names in $::banned_cells_file is loaded"
+  }
+  set_dont_use $cells
+  puts "banned cells: [llength $cells] excluded"
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # corners and modes
@@ -23,6 +24,7 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
 # Flops and clock gates stay LVT, so repairs may not move them to another threshold.
 set_dont_use {*DFF*_R *DFF*_SL SDF*_R SDF*_SL ICG*_R ICG*_SL DHL*_R DHL*_SL DLL*_R DLL*_SL}
+exclude_banned_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

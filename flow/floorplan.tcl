@@ -38,6 +38,66 @@ proc find_macro {path} {
   error "macro $path is not in the netlist"
 }
 
+# A grade that shares the slot of an existing abstract takes each signal pin's
+# shapes from it, so that both grades fit the same wiring at the top.
+proc copy_pins {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set tech [ord::get_db_tech]
+  set shapes {}
+  set pin ""
+  set layer ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1] }
+      USE {
+        if {[lindex $words 1] in {POWER GROUND}} {
+          set pin ""
+        }
+      }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && [llength $words] == 6} {
+          lappend shapes [list $pin $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $pin} {
+          set pin ""
+        }
+      }
+    }
+  }
+  set copied 0
+  foreach shape $shapes {
+    lassign $shape name layer_name x1 y1 x2 y2
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $path names a pin $name that the netlist lacks"
+    }
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] \
+      [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set missing {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "floorplan: $path gives no shape for [llength $missing] pins, such as [lindex $missing 0]"
+  }
+  puts "floorplan: $copied pin shapes copied from $path"
+}
+
 # outline
 # Each flop is counted at the area of its scan twin, because the swap
 # follows the floorplan and would otherwise raise the starting utilization.
@@ -213,7 +273,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set_io_pin_constraint -region bottom:[expr {0.05 * $die_width}]-[expr {0.28 * $die_width}] -pin_names $west_scan -group -order
 set_io_pin_constraint -region bottom:[expr {$middle + 4}]-[expr {0.95 * $die_width}] -pin_names $east_scan -group -order
-place_pins -hor_layers $floorplan(pin_layer_h) -ver_layers $floorplan(pin_layer_v) -corner_avoidance [expr {max($margin_x, $margin_y) + $halo}]
+if {[info exists floorplan(pin_abstract)]} {
+  copy_pins $floorplan(pin_abstract)
+} else {
+  place_pins -hor_layers $floorplan(pin_layer_h) -ver_layers $floorplan(pin_layer_v) -corner_avoidance [expr {max($margin_x, $margin_y) + $halo}]
+}
 
 # taps
 tapcell -distance $floorplan(tap_distance) -tapcell_master $tap_cell -endcap_master $tap_cell \

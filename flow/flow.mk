@@ -6,7 +6,7 @@ include $(ROOT_DIR)/tools/pnr.mk
 endif
 
 DESIGN_NAME ?= $(or $(TOP),elaenia_seq)
-BUILD_DIR ?= $(ROOT_DIR)/build
+BUILD_DIR ?= $(ROOT_DIR)/$(or $(BUILD),build)
 NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD_DIR)/synth/$(DESIGN_NAME).v)
 FUNC_SDC ?= $(ROOT_DIR)/constraints/func.sdc
 SHIFT_SDC ?= $(ROOT_DIR)/constraints/shift.sdc
@@ -29,6 +29,9 @@ place: $(RESULTS_DIR)/4_place.odb $(REPORTS_DIR)/4_place.png
 
 # The equivalence check proves the placed netlist, with the scan chains stitched.
 EQUIV_NETLIST ?= $(RESULTS_DIR)/4_place.v
+
+# Files that a grade's floorplan reads beside the netlist.
+FLOORPLAN_INPUTS ?=
 
 # content stamps
 # A stamp is rewritten only when the content of a stage's inputs changes, so
@@ -63,7 +66,7 @@ define stage
 endef
 
 $(STAMP_DIR)/1_floorplan: $(NETLIST) FORCE
-	$(call stamp,md5sum $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/checks.tcl; echo 'threads $(FLOORPLAN_THREADS)'; $(call settings,floorplan scan(twin_map)))
+	$(call stamp,md5sum $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/checks.tcl $(FLOORPLAN_INPUTS); echo 'threads $(FLOORPLAN_THREADS)'; $(call settings,floorplan scan(twin_map)))
 
 $(STAMP_DIR)/2_scan: $(RESULTS_DIR)/1_floorplan.odb FORCE
 	$(call stamp,md5sum $< $(FLOW_DIR)/scan_swap.tcl; echo 'threads $(SCAN_THREADS)'; $(call settings,scan(twin_map) scan(enable_port)))
@@ -135,3 +138,19 @@ check_flow_bad: $(RESULTS_DIR)/4_place.odb
 	  sh $(ROOT_DIR)/tests/flow_bad/run.sh
 include $(FLOW_DIR)/route.mk
 include $(FLOW_DIR)/ir_offsets.mk
+
+# worst path of each class
+# PATHS_STAGE names the stage's database: 4_place with ideal clocks, 5_cts
+# with the tree and placement wires, 6_route with the tree and the routed
+# wires that the final report extracts.
+PATHS_STAGE ?= 4_place
+PATHS_REPORT = $(REPORTS_DIR)/$(PATHS_STAGE)_classes.rpt
+
+.PHONY: path_classes
+
+path_classes: override NUM_CORES = 4
+path_classes: $(RESULTS_DIR)/$(PATHS_STAGE).odb $(if $(filter 6_route,$(PATHS_STAGE)),$(RESULTS_DIR)/7_final.spef)
+	PATHS_DB=$< PATHS_REPORT=$(PATHS_REPORT) PATHS_TREE=$(if $(filter 4_place,$(PATHS_STAGE)),0,1) \
+	  PATHS_SPEF=$(if $(filter 6_route,$(PATHS_STAGE)),$(RESULTS_DIR)/7_final.spef) \
+	  $(call pnr_run,$(FLOW_DIR)/path_classes.tcl,$(LOG_DIR)/$(PATHS_STAGE)_classes.log) > /dev/null
+	@cat $(PATHS_REPORT)

@@ -10,6 +10,7 @@ unset -nocomplain ::clock_tree_built
 read_constraints $::env(FUNC_SDC)
 source $rc_script
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+exclude_banned_cells
 
 # The scan enable gets its own tree after stitching, so repairs keep off it.
 set_dont_touch [get_nets -of_objects [get_ports $scan(enable_port)]]

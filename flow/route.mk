@@ -14,10 +14,10 @@ final: $(FINAL_GDS) $(REPORTS_DIR)/7_final_timing.rpt $(REPORTS_DIR)/6_route.png
 
 # content stamps
 $(STAMP_DIR)/5_cts: $(RESULTS_DIR)/4_place.odb FORCE
-	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/cts.tcl; echo 'CTS_ARGS $(CTS_ARGS)'; echo 'threads $(CTS_THREADS)'; $(call settings,place))
+	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/checks.tcl; echo 'CTS_ARGS $(CTS_ARGS)'; echo 'threads $(CTS_THREADS)'; $(call settings,place))
 
 $(STAMP_DIR)/6_route: $(RESULTS_DIR)/5_cts.odb FORCE
-	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/route.tcl; echo 'threads $(ROUTE_THREADS)'; $(call settings,place pdn))
+	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/checks.tcl; echo 'threads $(ROUTE_THREADS)'; $(call settings,place pdn))
 
 $(STAMP_DIR)/7_report: $(RESULTS_DIR)/6_route.odb FORCE
 	$(call stamp,md5sum $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/report.tcl; echo 'threads $(REPORT_THREADS)')

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # corners and modes
@@ -26,6 +27,7 @@ foreach mode {func shift} {
 set_mode func
 
 set_dont_use {*DFF*_R *DFF*_SL SDF*_R SDF*_SL ICG*_R ICG*_SL DHL*_R DHL*_SL DLL*_R DLL*_SL}
+exclude_banned_cells
 
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/6_route_timing.rpt

@@ -126,3 +126,9 @@ set scan(enable_port) scan_en
 set scan(enable_fanout) 24
 set scan(enable_buffer) BUFx4_ASAP7_75t_R
 set scan(out_buffer) BUFx2_ASAP7_75t_R
+
+# speed grade
+# A grade's own settings follow and replace those above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

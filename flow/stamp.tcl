@@ -13,3 +13,10 @@ foreach name $argv {
     puts "$name [set $name]"
   }
 }
+
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  set channel [open $::env(GRADE_SETTINGS)]
+  puts "grade settings $::env(GRADE_SETTINGS)"
+  puts [read $channel]
+  close $channel
+}
