@@ -68,20 +68,22 @@ Coverage and mutants
 
 The sign-off coverage check reads 99.7% of lines and 99.6% of branches over
 the runs. The mutation check catches 27 of 30 mutants drawn over all modules
-and 20 of 21 in control logic (one proved equivalent). Three mutants survive
-and have no test that can reach them:
+and 20 of 21 in control logic (one proved equivalent). Three mutants survive.
+No proof has been run on any of them, so each rests on what is given here:
 
-* ``rtl/seq_intake.v``, ``~cut_pending`` stuck at 1 in ``take_step``. The
-  first step after a capture is accepted at the same edge that takes the cut
-  into stage 1, because ``in_ready`` rises two cycles after the capture, so a
-  pending cut and a waiting step never meet. The term changes no output in
-  any reachable state.
+* ``rtl/seq_intake.v``, ``~cut_pending`` stuck at 1 in ``take_step``. This
+  rests on reading the RTL. The first step after a capture is accepted at the
+  same edge that takes the cut into stage 1, because ``in_ready`` rises two
+  cycles after the capture, so a pending cut and a waiting step should never
+  meet. That the term then changes no output in any reachable state has not
+  been proved.
 * ``rtl/seq_regs.v``, two carry-lookahead terms of the low half of the
-  BLOCKS counter. The first changes a count only at 1,703,935 blocks and the
-  second at 2\ :sup:`30` - 1; the counter rises by at most one a cycle, so
-  the first needs at least 1.7 ms of simulated time, against a budget of
-  40 s of simulation for all runs (about 0.5 ms simulated), and no run can
-  preset a counter.
+  BLOCKS counter. These rest on the length of the runs. The first changes a
+  count only at 1,703,935 blocks and the second at 2\ :sup:`30` - 1. The
+  counter rises by at most one a cycle, so the first needs at least 1.7 ms of
+  simulated time, against a budget of 40 s of simulation for all runs (about
+  0.5 ms simulated), and no run can preset a counter. A longer run, or a
+  test that presets the counter, would reach both.
 
 Bad-input tests
 ---------------

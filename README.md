@@ -215,5 +215,7 @@ Open:
 - Scan capture is neither timed nor simulated; the scan check shifts only.
 - The macros have typical views only, so power, IR drop and paths through
   them are estimates.
-- Three mutants survive the testbench, none reachable by a test
+- Three mutants survive the testbench. That `~cut_pending` in `seq_intake`
+  changes no output rests on reading the RTL, with no proof run, and the two
+  BLOCKS counter terms survive because the runs are too short to reach them
   (`doc/verification.rst`, which lists the other known weaknesses).
