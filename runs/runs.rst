@@ -206,3 +206,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0
      - 0 (deck)
      - 8,467 frozen, 8,770 ECO
+   * - r21 1.2 GHz grade, first synthesis and build (``make GRADE=1200``), whole sign-off without ``--record``
+     - 463cc24
+     - sign-off, 29 checks passed, ``record`` failed (no row yet)
+     - +72.6 (period 833)
+     - 0
+     - +6.2 at FF
+     - 0 (router)
+     - 0 (deck)
+     - 8,656
