@@ -48,42 +48,134 @@ ir_study_def = $(if $(filter elaenia_seq_eco,$(1)),$(ECO_DIR)/eco.def,$(FINAL_DE
 ir_study_kit = $(if $(filter elaenia_seq_eco,$(1)),$(ECO_KIT),$(PLATFORM_DIR))
 ir_study_power = $(SIGNOFF_DIR)/$(1)/power/instances.tsv
 
-.PHONY: ir_study ir_study_bad ir_study_elaenia_seq ir_study_elaenia_seq_eco
+.PHONY: ir_study ir_study_bad ir_study_elaenia_seq ir_study_elaenia_seq_eco ir_study_elaenia_seq_1200
 
-# $(call ir_study_run,LAYOUT) runs the study on one layout.
-define ir_study_run
-	@dir=$(call ir_study_dir,$(1)); rm -rf $$dir; mkdir -p $$dir; \
-	power=$(call ir_study_power,$(1)); \
+# $(call ir_study_power_check,NAME,TABLE,CONFIG) sets $$power to TABLE, or
+# where that is missing, to the table of a run of CONFIG's power check alone.
+define ir_study_power_check
+power=$(2); \
 	if [ ! -s $$power ]; then \
 	  echo "ir_study: $$power not found, running the power check of $(1) alone"; \
-	  $(SIGNOFF) run $(ROOT_DIR)/signoff/$(1).toml --only power -j $(SIGNOFF_JOBS) --out $$dir/power_run > $$dir/power_run.log 2>&1; \
+	  $(SIGNOFF) run $(3) --only power -j $(SIGNOFF_JOBS) --out $$dir/power_run > $$dir/power_run.log 2>&1; \
 	  power=$$dir/power_run/power/instances.tsv; \
 	  test -s $$power || { echo "ir_study: the power check of $(1) gave no instance table" >&2; exit 1; }; \
-	fi; \
-	PLATFORM_DIR=$(call ir_study_kit,$(1)) IR_STUDY_DEF=$(call ir_study_def,$(1)) IR_STUDY_DB=$$dir/layout.odb \
+	fi
+endef
+
+# $(call ir_study_solve,NAME,DEF,KIT) reads the layout into $$dir and solves
+# every alignment there with the power table $$power.
+define ir_study_solve
+PLATFORM_DIR=$(3) IR_STUDY_DEF=$(2) IR_STUDY_DB=$$dir/layout.odb \
 	  $(OPENROAD) -exit -no_init -no_splash -log $$dir/db.log $(FLOW_DIR)/ir_study_db.tcl > /dev/null 2>&1 \
 	  && test -s $$dir/layout.odb || { echo "ir_study: $(1) could not be read, see $$dir/db.log" >&2; exit 1; }; \
-	python3 $(ROOT_DIR)/scripts/ir_study.py shifts $(call ir_study_def,$(1)) --out $$dir/shifts.txt \
+	python3 $(ROOT_DIR)/scripts/ir_study.py shifts $(2) --out $$dir/shifts.txt \
 	  --step-x $(IR_STUDY_STEP_X) --step-y $(IR_STUDY_STEP_Y) || exit 1; \
 	split -n l/$(IR_STUDY_PARTS) -d $$dir/shifts.txt $$dir/shifts_; \
 	for part in $$dir/shifts_*; do \
 	  name=$${part##*/shifts_}; mkdir -p $$dir/part_$$name; \
-	  ( PLATFORM_DIR=$(call ir_study_kit,$(1)) IR_STUDY_DB=$$dir/layout.odb IR_STUDY_POWER=$$power \
+	  ( PLATFORM_DIR=$(3) IR_STUDY_DB=$$dir/layout.odb IR_STUDY_POWER=$$power \
 	    IR_STUDY_SHIFTS=$$part REPORTS_DIR=$$dir/part_$$name NUM_CORES=1 \
 	    $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $$dir/part_$$name/ir.log $(FLOW_DIR)/ir_study.tcl \
 	    > /dev/null 2>&1; echo $$? > $$dir/part_$$name/exit_status ) & \
-	done; wait; \
+	done; wait
+endef
+
+# $(call ir_study_run,LAYOUT) runs the study on one layout.
+define ir_study_run
+	@dir=$(call ir_study_dir,$(1)); rm -rf $$dir; mkdir -p $$dir; \
+	$(call ir_study_power_check,$(1),$(call ir_study_power,$(1)),$(ROOT_DIR)/signoff/$(1).toml); \
+	$(call ir_study_solve,$(1),$(call ir_study_def,$(1)),$(call ir_study_kit,$(1))); \
 	python3 $(ROOT_DIR)/scripts/ir_study.py collect $$dir/part_* --shifts $$dir/shifts.txt \
 	  --table $$dir/table.txt --picks-out $$dir/picks.txt
 endef
 
 ir_study: $(addprefix ir_study_,$(IR_STUDY_LAYOUTS))
 
-ir_study_elaenia_seq ir_study_elaenia_seq_eco:
+ir_study_elaenia_seq ir_study_elaenia_seq_eco ir_study_elaenia_seq_1200:
 	$(call ir_study_run,$(patsubst ir_study_%,%,$@))
 
 ir_study_bad:
 	sh $(ROOT_DIR)/tests/ir_study_bad/run.sh
+
+# ir study in the backlog state
+# A backlog under east back-pressure clocks both ports of every FIFO macro
+# each cycle until it drains. The study then gives each of those macros the
+# internal power of its Liberty clock pins with every edge at the clock's
+# period, in place of its workload figure, beside its own leakage and
+# switching and the macro allowance of the settings. Every other instance
+# keeps its workload power from the whole sign-off of SIGNOFF_CONFIG. Probes
+# between the alignments of the study read up to IR_BACKLOG_MARGIN points
+# above its worst one, so the margin is added before the limit.
+IR_BACKLOG_DIR ?= $(BUILD_DIR)/ir_backlog
+IR_BACKLOG_MACROS ?= u_outfifo/u_lit_lo/u_macro u_outfifo/u_lit_hi/u_macro \
+  u_outfifo/u_rec0/u_macro u_outfifo/u_rec1/u_macro u_outfifo/u_rec2/u_macro u_outfifo/u_rec3/u_macro
+IR_BACKLOG_CLOCK ?= clk
+IR_BACKLOG_PERIOD_NS ?=
+IR_BACKLOG_LIBERTY_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+IR_BACKLOG_CONFIG ?= $(abspath $(SIGNOFF_CONFIG))
+IR_BACKLOG_WORKLOAD ?= $(SIGNOFF_DIR)/$(basename $(notdir $(IR_BACKLOG_CONFIG)))/power/instances.tsv
+IR_BACKLOG_LIMIT ?= 3.0
+IR_BACKLOG_MARGIN ?= 0.075
+
+.PHONY: ir_backlog ir_backlog_breakdown ir_backlog_bad
+
+# Without IR_BACKLOG_PERIOD_NS the period is that of IR_BACKLOG_CLOCK in
+# DESIGN_JSON, which the testbench and sign-off also run at.
+ir_backlog:
+	@dir=$(IR_BACKLOG_DIR); rm -rf $$dir; mkdir -p $$dir; \
+	$(call ir_study_power_check,$(notdir $(IR_BACKLOG_CONFIG)),$(IR_BACKLOG_WORKLOAD),$(IR_BACKLOG_CONFIG)); \
+	python3 $(ROOT_DIR)/scripts/ir_study.py backlog --power $$power --out $$dir/power.tsv \
+	  --macros $(IR_BACKLOG_MACROS) --liberty-dir $(IR_BACKLOG_LIBERTY_DIR) \
+	  $(if $(IR_BACKLOG_PERIOD_NS),--period-ns $(IR_BACKLOG_PERIOD_NS),--design $(abspath $(DESIGN_JSON)) --clock $(IR_BACKLOG_CLOCK)) \
+	  || exit 1; \
+	power=$$dir/power.tsv; \
+	$(call ir_study_solve,$(FINAL_DEF),$(FINAL_DEF),$(PLATFORM_DIR)); \
+	sed -n 's/^\(logic\|macro\)_power_mw \(.*\)/ir_study: \1 power \2 mW/p' $$dir/part_00/ir_study.rpt 2> /dev/null || true; \
+	python3 $(ROOT_DIR)/scripts/ir_study.py collect $$dir/part_* --shifts $$dir/shifts.txt \
+	  --table $$dir/table.txt --picks-out $$dir/picks.txt --limit $(IR_BACKLOG_LIMIT) --margin $(IR_BACKLOG_MARGIN)
+
+# drop breakdown at the backlog's worst alignments
+# At the worst alignment of each rail in the last ir_backlog run, the drop at
+# its worst instance is solved again with each layer's resistance scaled down
+# and up by IR_BREAKDOWN_STEP, IR_BREAKDOWN_JOBS runs at a time.
+IR_BREAKDOWN_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+IR_BREAKDOWN_STEP ?= 0.1
+IR_BREAKDOWN_JOBS ?= 4
+
+# One run per rail and scaled layer, in breakdown/RAIL/LAYER_low or _high.
+ir_breakdown_run = out=$(IR_BACKLOG_DIR)/breakdown/$$0/$$1; mkdir -p $$out; \
+  PLATFORM_DIR=$(PLATFORM_DIR) IR_STUDY_DB=$(IR_BACKLOG_DIR)/layout.odb IR_STUDY_POWER=$(IR_BACKLOG_DIR)/power.tsv \
+  IR_STUDY_SHIFTS=$(IR_BACKLOG_DIR)/breakdown/$$0/shift.txt IR_STUDY_PROBE="$$(cat $(IR_BACKLOG_DIR)/breakdown/$$0/probe.txt)" \
+  IR_STUDY_NETS=$$0 IR_STUDY_SCALE="$${2:+$$2 $$3}" REPORTS_DIR=$$out NUM_CORES=1 \
+  $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $$out/ir.log $(FLOW_DIR)/ir_study.tcl > /dev/null 2>&1; \
+  echo $$? > $$out/exit_status; rm -f $$out/voltage_*.csv
+
+ir_backlog_breakdown:
+	@dir=$(IR_BACKLOG_DIR); \
+	for file in layout.odb power.tsv picks.txt table.txt; do \
+	  test -s $$dir/$$file || { echo "ir_backlog_breakdown: $$dir/$$file not found, run make ir_backlog first" >&2; exit 1; }; \
+	done; \
+	rm -rf $$dir/breakdown; \
+	for rail in VDD VSS; do \
+	  pick=$$(grep "^$${rail,,}_1 " $$dir/picks.txt) || { echo "ir_backlog_breakdown: no $$rail pick in $$dir/picks.txt" >&2; exit 1; }; \
+	  read name x y pct at <<< "$$pick"; mkdir -p $$dir/breakdown/$$rail; \
+	  echo "$$x $$y" > $$dir/breakdown/$$rail/shift.txt; echo "$$at" > $$dir/breakdown/$$rail/probe.txt; \
+	  echo "$$rail base"; \
+	  for layer in $(IR_BREAKDOWN_LAYERS); do \
+	    echo "$$rail $${layer}_low $$layer $$(awk "BEGIN { print 1 - $(IR_BREAKDOWN_STEP) }")"; \
+	    echo "$$rail $${layer}_high $$layer $$(awk "BEGIN { print 1 + $(IR_BREAKDOWN_STEP) }")"; \
+	  done; \
+	done | xargs -P $(IR_BREAKDOWN_JOBS) -L 1 sh -c '$(ir_breakdown_run)'
+	@status=0; \
+	for rail in VDD VSS; do \
+	  python3 $(ROOT_DIR)/scripts/ir_study.py breakdown $(IR_BACKLOG_DIR)/breakdown/$$rail --rail $$rail \
+	    --picks $(IR_BACKLOG_DIR)/picks.txt --table $(IR_BACKLOG_DIR)/table.txt --layers $(IR_BREAKDOWN_LAYERS) \
+	    --step $(IR_BREAKDOWN_STEP) --out $(IR_BACKLOG_DIR)/breakdown_$$rail.txt || status=1; \
+	done; \
+	exit $$status
+
+ir_backlog_bad:
+	sh $(ROOT_DIR)/tests/ir_backlog_bad/run.sh
 
 # bump maps of the sign-off configurations
 # Both configurations include signoff/bumps_$(bump_map).toml, centred by
@@ -157,9 +249,12 @@ ir_listed:
 # as the workload, where both FIFO ports are clocked while a backlog drains,
 # and ir with the power of the SS corner. They are records, so a reading above
 # the limit is printed, not failed, but a run that gives no figure fails.
+# IR_RECORD_CONFIG and IR_RECORD_RUN name another configuration and power run,
+# such as the grade's with the long stalls of the back-pressure run alone.
 IR_RECORDS_DIR ?= $(BUILD_DIR)/signoff/ir_records
 IR_RECORD_MAPS ?= centred vdd_1 vss_1
 IR_RECORD_CONFIG ?= elaenia_seq_eco
+IR_RECORD_RUN ?= backpressure
 
 .PHONY: ir_records
 
@@ -167,12 +262,12 @@ ir_records:
 	@mkdir -p $(IR_RECORDS_DIR)
 	@rm -f $(IR_RECORDS_DIR)/summary.txt
 	@for map in $(IR_RECORD_MAPS); do \
-	  echo "backpressure $$map --only power,ir -D power_run=backpressure -D bump_map=$$map"; \
+	  echo "$(IR_RECORD_RUN) $$map --only power,ir -D power_run=$(IR_RECORD_RUN) -D bump_map=$$map"; \
 	  echo "ss_corner $$map --only ir -D power_corner=SS -D bump_map=$$map"; \
 	done | xargs -P $(IR_WORST_JOBS) -L 1 sh -c 'out=$(IR_RECORDS_DIR)/$$0_$$1; shift; \
 	  $(SIGNOFF) run $(ROOT_DIR)/signoff/$(IR_RECORD_CONFIG).toml "$$@" -j $(IR_WORST_THREADS) -v --out $$out > $$out.log 2>&1; true'
 	@status=0; \
-	for record in backpressure ss_corner; do \
+	for record in $(IR_RECORD_RUN) ss_corner; do \
 	  for map in $(IR_RECORD_MAPS); do \
 	    out=$(IR_RECORDS_DIR)/$${record}_$$map; \
 	    python3 $(ROOT_DIR)/scripts/ir_study.py record --report $$out/report.json \

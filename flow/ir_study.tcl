@@ -95,6 +95,17 @@ if {[info exists ::env(IR_STUDY_PROBE)]} {
   set probe $::env(IR_STUDY_PROBE)
 }
 
+# IR_STUDY_NETS, where set, keeps the study to the rails it names.
+set nets [list $pdn(power_net) $pdn(ground_net)]
+if {[info exists ::env(IR_STUDY_NETS)] && $::env(IR_STUDY_NETS) ne ""} {
+  foreach net $::env(IR_STUDY_NETS) {
+    if {$net ni $nets} {
+      error "ir study: IR_STUDY_NETS names $net, not a rail of the grid"
+    }
+  }
+  set nets $::env(IR_STUDY_NETS)
+}
+
 # shifts
 file mkdir $::env(REPORTS_DIR)
 set report [open $::env(REPORTS_DIR)/ir_study.rpt w]
@@ -113,6 +124,9 @@ while {[gets $shifts line] >= 0} {
     error "ir study: cannot parse the shift '$line'"
   }
   foreach net [list $pdn(power_net) $pdn(ground_net)] offset {0.0 0.5} volts [list $ir(study_supply) 0.0] {
+    if {$net ni $nets} {
+      continue
+    }
     set sources $::env(REPORTS_DIR)/bumps_$net.csv
     lassign [write_bump_sources $block $net $volts [expr {$offset * $ir(bump_pitch)}] \
       $shift_x $shift_y $sources] bumps points
