@@ -27,7 +27,8 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
 # classes
 # An enable into a macro clock gate is its own class. Otherwise a path from or
 # to a port is a port path and one from or to a macro a macro path, whatever
-# unit it crosses, and the rest are named by their endpoint's unit.
+# unit it crosses, and the rest are named by their endpoint's unit, with the
+# stage 5 registers of the coverage scan as the recurrence.
 proc path_class {start end} {
   set gate {^u_literal\.u_bank[0-3]\.u_clock_gate\.u_icg$|^u_outfifo\.u_(lit_lo|lit_hi|rec[0-3])\.u_(read|write)_gate\.u_icg$}
   if {[regexp $gate [get_full_name [get_cells -of_objects $end]]]} {
@@ -42,15 +43,15 @@ proc path_class {start end} {
     }
   }
   set name [get_full_name [get_cells -of_objects $end]]
-  foreach {prefix class} {u_intake intake u_scan coverage_scan u_trim trim u_literal literal u_outfifo output_fifos u_regs registers} {
-    if {[string match $prefix.* $name]} {
+  foreach {prefix class} {u_intake. intake u_scan.s5_ recurrence u_scan. coverage_scan u_trim. trim u_literal. literal u_outfifo. output_fifos u_regs. registers} {
+    if {[string match $prefix* $name]} {
       return $class
     }
   }
   return other
 }
 
-set classes {ports macros macro_gates intake coverage_scan trim literal output_fifos registers other}
+set classes {ports macros macro_gates intake coverage_scan recurrence trim literal output_fifos registers other}
 foreach class $classes {
   set count($class) 0
   set failing($class) 0
