@@ -215,3 +215,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0 (router)
      - 0 (deck)
      - 8,656
+   * - r22 1.2 GHz grade, IR study with a backlog draining, before and after wider M6 straps over the FIFO strip
+     - 53c5ff8
+     - backlog drop VDD 3.485% to 3.179%, VSS 2.876% to 2.586% (limit 2.925%); kept, VDD still over
+     - +52.6 (flow, period 833)
+     - 0
+     - +7.1 at FF (flow)
+     - 0 (router)
+     - not run
+     - not run
