@@ -58,7 +58,7 @@ instance's 24.39 mV) was 13.60 mV in M8, 2.98 in M9, 1.25 in M4, 1.15 in V8,
 FIFO strip laterally along the M8 straps, which are already as dense as the
 deck allows (2.0 um at 1.0 um spacing). M6 runs the same way, so its straps
 over the FIFO macros were widened from 0.16 um at 3.072 um to 0.576 um at
-2.304 um. The VDD drop fell by 8.8%, against the 17% still needed.
+2.304 um. The VDD drop fell by 8.8%; it has to fall by 16% from 3.485% to meet the limit.
 
 Layout after the change: no router violation; flow slack +52.6 ps SS,
 +7.1 ps FF (was +69.1 and +6.6).
