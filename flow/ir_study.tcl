@@ -106,6 +106,12 @@ if {[info exists ::env(IR_STUDY_NETS)] && $::env(IR_STUDY_NETS) ne ""} {
   set nets $::env(IR_STUDY_NETS)
 }
 
+# Both rails get their voltage first: the solver reads the ground rail's drop
+# against the supply's, and stops with no supply voltage set where the study
+# is kept to the ground rail.
+set_pdnsim_net_voltage -net $pdn(power_net) -voltage $ir(study_supply)
+set_pdnsim_net_voltage -net $pdn(ground_net) -voltage 0.0
+
 # shifts
 file mkdir $::env(REPORTS_DIR)
 set report [open $::env(REPORTS_DIR)/ir_study.rpt w]
