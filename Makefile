@@ -117,11 +117,12 @@ ECO_NETLIST = $(BUILD_DIR)/eco/eco.v
 SIGNOFF_PARTS = $(SIGNOFF_DIR)/parts
 OWN_CHECKS = check_layout_bad verify_bad ir_offsets ir_offsets_bad ir_study_bad \
   check_eco check_eco_bad kit_update_bad check_views_bad check_handoff_sdc_bad drc_windows_bad \
-  check_abstract_bad ir_backlog_bad macro_paths
+  check_abstract_bad ir_backlog_bad power_groups_bad macro_paths
 GRADE_CHECKS = check_layout check_abstract verify_route equivalence_route targets_route macro_paths
 SIGNOFF_PART_NAMES = elaenia_seq eco ir_worst check_layout $(OWN_CHECKS) verify_frozen verify_eco \
   equivalence_route equivalence_eco targets grade $(addprefix grade_,$(GRADE_CHECKS)) grade_ir_worst \
-  elaenia_seq_eco ir_study ir_listed elaenia_seq_1200 grade_ir_study grade_ir_backlog grade_ir_listed
+  elaenia_seq_eco ir_study ir_listed elaenia_seq_1200 grade_ir_study grade_ir_backlog grade_ir_listed \
+  grade_power_groups
 # The IR study starts once the checks beside the frozen sign-off have ended,
 # and solves its alignments in eight parts beside each later sign-off.
 # Fourteen parts there, with sign-off's ir at four maps still running, took
@@ -180,6 +181,7 @@ signoff: final
 	grade ir_backlog ir_backlog IR_STUDY_PARTS=$(SIGNOFF_STUDY_PARTS); \
 	grade ir_listed ir_listed IR_STUDY_LAYOUTS=elaenia_seq_1200; \
 	wait; \
+	grade power_groups power_groups; \
 	echo "signoff: parts"; sort -k2 -n $(SIGNOFF_PARTS)/times.txt; \
 	grep -h -E '^SIGNOFF ' $(SIGNOFF_DIR)/elaenia_seq.log $(SIGNOFF_DIR)/elaenia_seq_eco.log \
 	  $(GRADE_SIGNOFF_DIR)/elaenia_seq_1200.log; \
@@ -246,7 +248,7 @@ ci-step-model:
 	$(call ci_step,model,1,python3 -m pytest -q -p no:cacheprovider model/)
 
 ci-step-checks_bad: ci-step-model
-	$(call ci_step,checks_bad,2,$(CI_MAKE) check_layout_bad ir_offsets_bad ir_study_bad check_eco_bad check_views_bad check_handoff_sdc_bad drc_windows_bad check_abstract_bad)
+	$(call ci_step,checks_bad,2,$(CI_MAKE) check_layout_bad ir_offsets_bad ir_study_bad check_eco_bad check_views_bad check_handoff_sdc_bad drc_windows_bad check_abstract_bad power_groups_bad)
 
 ci-step-synth:
 	$(call ci_step,synth,$(SYNTH_THREADS),$(CI_MAKE) synth)

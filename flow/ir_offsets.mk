@@ -275,3 +275,25 @@ ir_records:
 	  done; \
 	done; \
 	exit $$status
+
+# power by group
+# Sign-off's instance power of a whole run, split into the window banks, the
+# literal FIFO, the record FIFO, the clock tree and the rest of the logic,
+# with each macro's allowance from the limits; the groups must add up to
+# sign-off's figure.
+POWER_GROUPS_CONFIG ?= $(SIGNOFF_CONFIG)
+POWER_GROUPS_RUN ?= $(SIGNOFF_DIR)/$(basename $(notdir $(POWER_GROUPS_CONFIG)))
+
+.PHONY: power_groups power_groups_bad
+
+power_groups:
+	@test -s $(POWER_GROUPS_RUN)/report.json || { echo "power_groups: $(POWER_GROUPS_RUN)/report.json not found" >&2; exit 1; }
+	@total=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(POWER_GROUPS_RUN)/report.json) || { echo "power_groups: no power figure in $(POWER_GROUPS_RUN)/report.json" >&2; exit 1; }; \
+	python3 $(ROOT_DIR)/scripts/power_groups.py $(POWER_GROUPS_RUN)/power/instances.tsv \
+	  --limits $(ROOT_DIR)/$(POWER_GROUPS_CONFIG:.toml=.limits.toml) --total-mw $$total > $(POWER_GROUPS_RUN).groups.txt \
+	  || { cat $(POWER_GROUPS_RUN).groups.txt; rm -f $(POWER_GROUPS_RUN).groups.txt; exit 1; }; \
+	cat $(POWER_GROUPS_RUN).groups.txt
+
+power_groups_bad:
+	sh $(ROOT_DIR)/tests/power_groups_bad/run.sh
