@@ -63,6 +63,12 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 
 synth: $(SYNTH_NETLIST)
 
+# A grade's layout names the netlist by its absolute path, so that path is
+# made through the synthesis rule too.
+ifneq ($(abspath $(SYNTH_NETLIST)),$(SYNTH_NETLIST))
+$(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
+endif
+
 # A grade's copy of the updated kit is written before synthesis reads it.
 ifneq ($(GRADE_KIT),)
 $(SYNTH_NETLIST).sha256: $(GRADE_KIT)/banned.txt
