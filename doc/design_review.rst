@@ -6,7 +6,8 @@ cases, worked step by step and independently of the plan's writing, and only
 faults shown by a failing case were kept. A second reading of the plan added
 four cases (R1 to R4), a reading of the closed layout three more (L1 to L3),
 a reading of the trial ECO one (E1), and a reading of the plan to gate the
-macro clocks four more (9 to 12). Each finding below has its failing
+macro clocks four more (9 to 12), and a reading of the plan of the
+1.2 GHz speed grade five more (13 to 17). Each finding below has its failing
 case, its severity, the fix taken and the test or run that covers it. Testbench runs are
 named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
 
@@ -148,6 +149,69 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - ``make ir_records`` (power and ir with the ``backpressure`` run, and
        ir with SS power, on the ECO layout at the centred map and the worst
        map of each rail; run r19)
+   * - 13
+     - A backlog draining under east back-pressure clocks both ports of
+       every FIFO macro in every cycle (6.46 mW of clock power each at
+       0.833 ns, beside the 3.6 mW allowance). At 1.0 GHz that state read
+       2.94% on VDD at ``vdd_1``, so at 1.2 GHz it reads about 3.5%, over the
+       3% limit, and the plan only recorded it.
+     - serious
+     - The grade is held to 3% in that state too, with the IR study's
+       0.075-point probe margin. The IR study solves it at every alignment
+       (``make ir_backlog``), and its drop breakdown picked the change of the
+       grid below M9 over the FIFO macros: wider M6 straps, then M5 straps of
+       0.408 um on the macros' M4 rails and M6 and M7 at 0.096 um spacing.
+       The M9 supply pins, the edge rules, the bump maps and the outline
+       stay.
+     - runs r22 and r23 (``make ir_backlog`` and ``make
+       ir_backlog_breakdown`` before and after each change: 3.485% to
+       2.857% on VDD at the worst alignment), the whole study in ``make
+       signoff`` (run r24), and ``make ir_records`` with the back-pressure
+       run's long-stall window (``power_run=backpressure_stall``) on the
+       grade's layout
+   * - 14
+     - The core stays at 22,538.8 um2, and the floorplan's one-point
+       tolerance around 53% leaves 7,677 um2 of cells. A netlist grown by 9%
+       at 1.2 GHz starts at 56.3% and stops the floorplan step.
+     - serious
+     - Synthesis of the grade keeps the area goal with the banned cells
+       excluded (``SYNTH_GOAL = area``); closure uses the flow's Vt swaps
+       before upsizing.
+     - run r21 (four synthesis builds: the area build starts at 53.99%,
+       2 um2 inside the budget, where the balanced one would start at
+       54.77%), and the floorplan step of every grade build
+   * - 15
+     - The testbench clocks APB at ten core periods unless
+       ``+apb_period_ns`` is given, so at 0.833 ns it runs APB at 8.33 ns.
+       No run then applies the stated 10 ns, and the bench and power checks
+       fail.
+     - serious
+     - The grade's design description gives ``+apb_period_ns=10`` to every
+       run but the capture run, and its power runs give it too.
+     - sign-off's ``bench`` and ``power`` checks of ``elaenia_seq_1200``
+       (run r21, and run r24)
+   * - 16
+     - Sign-off holds the skew at the port registers to 5% of the period,
+       41.65 ps at 0.833 ns, not the plan's 50 ps, so a tree at 45 ps would
+       meet the plan and fail sign-off.
+     - minor
+     - The grade is held to sign-off's bound; the tree is built as for
+       1.0 GHz.
+     - sign-off's ``clocks`` check of ``elaenia_seq_1200`` (run r21: 18.7 ps
+       at SS; run r24)
+   * - 17
+     - The gate enable estimate started from the frozen layout and a port
+       path. Enable paths inside the block gain nothing back from the port
+       budgets, so one at +130 ps on the 1.0 GHz ECO layout would read
+       about -37 ps at 0.833 ns.
+     - minor
+     - The sixteen enables into the macro clock gates are a class of their
+       own in the path report from the first placement on, and ``make
+       macro_paths`` reports the worst enable setup at SS, hold into a macro
+       input at FF and macro clock transitions.
+     - ``make path_classes`` at placement and after routing (run r21: +172.0
+       and +81.1 ps; run r23's layout: +173.2 and +95.8 ps), and ``make
+       macro_paths`` on the grade (run r24)
    * - R1
      - LZ4, one 65,536-byte block with no usable proposals. Its only record
        forms at the last step, while its 4,096 literal words leave first. A

@@ -224,3 +224,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0 (router)
      - not run
      - not run
+   * - r23 1.2 GHz grade, M5, M6 and M7 straps over the FIFO macros, four trial layouts judged at the backlog study's worst alignments
+     - 5d829bb
+     - backlog drop VDD 3.179% to 2.857%, VSS 2.586% to 2.354% (limit 2.925%); kept; sign-off's grid, routing, slack and electrical checks passed
+     - +71.0 (flow, period 833)
+     - 0
+     - +8.3 at FF (flow)
+     - 0 (router)
+     - not run (stopped)
+     - 13,053 (flow, with fill and taps)
