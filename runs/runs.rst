@@ -232,4 +232,4 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - +8.3 at FF (flow)
      - 0 (router)
      - not run (stopped)
-     - 13,053 (flow, with fill and taps)
+     - not read (run r24 reads it)
