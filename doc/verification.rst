@@ -85,6 +85,17 @@ No proof has been run on any of them, so each rests on what is given here:
   0.5 ms simulated), and no run can preset a counter. A longer run, or a
   test that presets the counter, would reach both.
 
+The 1.2 GHz grade runs the same RTL and testbench with the core clock at
+0.833 ns, and its mutation check catches 26 of 30 (20 of 20 in control),
+above the 85% goal. The fourth survivor is ``rtl/seq_scan.v:143``, bit 6 of
+``b & ~a`` stuck at 0 in ``u_scan.search[4].candidate``; at 1.0 GHz the
+check's report names the ``apb_reset`` run as the one that kills it. Why no
+run meets it at 0.833 ns rests on reading the runs, not on a proof: the
+runs keep APB at 10 ns, so their steps fall differently against the APB
+clock and the one case that exposed the bit no longer arises. The testbench
+is locked, so the survivor is listed as a miss, and a test that sets up that
+case directly waits for the lock to be lifted.
+
 Bad-input tests
 ---------------
 
