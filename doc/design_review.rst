@@ -166,7 +166,8 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - runs r22 and r23 (``make ir_backlog`` and ``make
        ir_backlog_breakdown`` before and after each change: 3.485% to
        2.857% on VDD at the worst alignment), the whole study in ``make
-       signoff`` (run r24), and ``make ir_records`` with the back-pressure
+       signoff`` (run r24: at most 2.857% on VDD and 2.354% on VSS over 374
+       alignments), and ``make ir_records`` with the back-pressure
        run's long-stall window (``power_run=backpressure_stall``) on the
        grade's layout
    * - 14
@@ -198,7 +199,7 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - The grade is held to sign-off's bound; the tree is built as for
        1.0 GHz.
      - sign-off's ``clocks`` check of ``elaenia_seq_1200`` (run r21: 18.7 ps
-       at SS; run r24)
+       at SS; run r24: 9.1 ps)
    * - 17
      - The gate enable estimate started from the frozen layout and a port
        path. Enable paths inside the block gain nothing back from the port
@@ -211,7 +212,8 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
        input at FF and macro clock transitions.
      - ``make path_classes`` at placement and after routing (run r21: +172.0
        and +81.1 ps; run r23's layout: +173.2 and +95.8 ps), and ``make
-       macro_paths`` on the grade (run r24)
+       macro_paths`` on the grade (run r24: +94.0 ps of enable setup at
+       SS)
    * - R1
      - LZ4, one 65,536-byte block with no usable proposals. Its only record
        forms at the last step, while its 4,096 literal words leave first. A

@@ -256,22 +256,26 @@ the IR study reads every alignment it solves within it.
    "vdd_1", "(3.12, 20)", "1.14% (8.0 mV)", "1.14% (8.0 mV)", "0.56% (3.9 mV)", "0.56% (3.9 mV)", "1.13%", "0.56%"
    "vdd_2", "(3.12, 28.5)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.59% (4.1 mV)", "0.59% (4.1 mV)", "1.03%", "0.59%"
    "vdd_3", "(3.12, 10)", "1.02% (7.1 mV)", "1.02% (7.1 mV)", "0.54% (3.8 mV)", "0.55% (3.8 mV)", "1.01%", "0.53%"
+   "vdd_4", "(3.12, 30)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.58% (4.0 mV)", "0.57% (4.0 mV)", "1.02%", "0.57%"
    "vss_1", "(28.12, 46.4)", "0.67% (4.7 mV)", "0.65% (4.5 mV)", "0.92% (6.5 mV)", "0.92% (6.5 mV)", "0.67%", "0.92%"
    "vss_2", "(28.12, 0)", "0.69% (4.8 mV)", "0.67% (4.7 mV)", "0.88% (6.2 mV)", "0.88% (6.2 mV)", "0.69%", "0.88%"
    "vss_3", "(28.12, 3.5)", "0.68% (4.7 mV)", "0.66% (4.6 mV)", "0.85% (5.9 mV)", "0.85% (6.0 mV)", "0.67%", "0.85%"
 
-The sign-off figures are from run r19 on both layouts, and run r20 of the
-release commit read the same on the same layouts; the study figures are
-``make ir_study`` on the frozen layout in run r19, and run r20's study gave
-the same table of 374 alignments.
+The sign-off figures are from run r19 on both layouts, and runs r20 and r24
+read the same on the same layouts; the study figures are ``make ir_study`` on
+the frozen layout in run r19, and the studies of runs r20 and r24 gave the
+same table of 374 alignments. ``vdd_4`` is the 1.2 GHz grade's second worst
+VDD alignment; its figures are sign-off's ir check on the build of run r24
+and that run's study.
 
 The limit is 3% on each rail. Sign-off's ir check reads the static drop with
 the workload's power at TT and the bump pads of the map as sources, as a
 share of the 0.7 V supply of that corner. ``make ir_study`` solves the same
 drop at 374 alignments of the map on the routed layout (a grid of 5 um in x
 and 10 um in y, and every shift at which a pad reaches a die edge), and
-sign-off reads the three worst of each rail and the centred map on both
-layouts (``make ir_worst``, which selects the map with ``-D bump_map``). The
+sign-off reads the listed maps, which hold the three worst of each rail on
+the frozen and grade layouts, and the centred map on every layout (``make
+ir_worst``, which selects the map with ``-D bump_map``). The
 worst alignments are those at which the east VDD column has just left the
 die and a VDD row the north edge, or a VSS column and row the same, so that
 the six FIFO macros at the east edge lie about 34 um from the nearest pad of
@@ -286,8 +290,8 @@ SS corner the drop reads at most 1.39% of 0.63 V (8.8 mV) on VDD and 1.13%
 on VSS. The back-pressure run holds the east port back only in bursts. A
 backlog that drains for many cycles clocks both FIFO ports in every cycle,
 and the FIFO strip then draws up to what release 1.1 drew with every macro
-clock free (2.94% on VDD at ``vdd_1``), which no run of this release
-computes. A faster grade has to be judged on that state. Probes between the study's points, on the first routed
+clock free (2.94% on VDD at ``vdd_1``), which no run computes for the
+1.0 GHz layouts. Section 1.2 GHz grade gives that state for the grade. Probes between the study's points, on the first routed
 layout of this grid, read up to 0.08 points above its worst (run r16), and
 alignments that neither solved are not bounded. In a hierarchy the drop of
 the chip's own grid adds to the block's.
@@ -399,11 +403,117 @@ copy of the SEQ Liberty, and a top timed in OpenSTA must do the same. The
 unconditional arc that remains carries both edges, and the functional slack
 at SS read the same with and without the change.
 
+1.2 GHz grade
+-------------
+
+The same RTL is delivered as a second grade, ``elaenia_seq_1200``, closed at
+1.2 GHz on the late ASAP7 release, so that the chip can carry either grade in
+the same slot. It is built by the same scripts with ``make GRADE=1200`` (its
+settings in ``flow/grade_1200.tcl``) from synthesis on with the updated kit,
+and it has no ECO of its own. Its views are in ``views/grade_1200/``, and
+``make handoff GRADE=1200`` writes the full set as listed in section Hand-off
+views, from the grade's routed database.
+
+.. csv-table::
+   :header: item, 1.0 GHz (ECO), 1.2 GHz grade
+
+   "``clk`` period", "1.000 ns", "0.833 ns"
+   "``apb_pclk`` period", "10 ns", "10 ns"
+   "input budget at the port (40%)", "400 ps", "333 ps"
+   "output budget at the port (50%)", "500 ps", "417 ps"
+   "crossing bound between the clocks", "1.000 ns", "0.833 ns"
+   "skew bound at the port registers (5%)", "50 ps", "41.65 ps"
+
+The budgets are taken as in section Port budgets, from the mean arrival of
+each clock at its registers on the layout, and the neighbours' side of them
+shrinks in the same proportion. Throughput is 15.96 bytes a cycle in the
+workload, 19.2 GB/s at 1.2 GHz, and latency stays 14 cycles.
+
+What is the same: the die, core, pins (each shape, layer and place), supply
+pins, macro places and orientations, the abstract's obstructions, the scan
+chains (29, at most 441 flops) and the macro clock gates. The abstract
+differs only in the line that names its source, and ``make check_abstract
+GRADE=1200`` holds its outline, pins, pin layers and supply pins to the
+1.0 GHz abstract. The models have the same arcs.
+
+What differs: the netlist (synthesized for 0.833 ns on the updated kit, with
+every banned cell excluded), the timing figures of the models, the SPEF, and
+the grid over the six FIFO macros, where M5, M6 and M7 carry wider and
+denser straps (0.408 um M5 at 1.152 um, 0.576 um M6 at 1.344 um and 0.544 um
+M7 at 1.28 um) for the drop with a backlog draining. The abstract blocks
+every layer over the outline, so none of that shows at the top, and the M8
+and M9 straps, the east margin and the edge rules of section Abutment and
+keep-out are the 1.0 GHz design's.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+In the workload at TT the grade draws 71.2 mW, against 60.6 mW for the
+1.0 GHz ECO layout (sign-off's power check in run r24):
+
+.. csv-table::
+   :header: group, mW, share
+
+   "window banks (four macros)", "22.76", "32.0%"
+   "literal FIFO (two macros)", "7.46", "10.5%"
+   "record FIFO (four macros)", "14.92", "20.9%"
+   "clock tree (buffers and clock gates)", "6.28", "8.8%"
+   "logic", "19.78", "27.8%"
+   "total", "71.20", ""
+
+Each macro carries the specification's 3.6 mW allowance at 1.2 GHz beside its
+view's power (``make power_groups``).
+
+Sign-off's ir check on the grade's layout, in the workload at TT, at every
+map of ``signoff/bump_maps.txt`` (run r24; the centred map from the whole
+sign-off run, the others from ``make ir_worst``, ``vdd_4`` on the same build
+after the run), as % of 0.7 V:
+
+.. csv-table::
+   :header: bump map, VDD, VSS
+
+   "centred", "0.76%", "0.73%"
+   "``vdd_1``, (3.12, 20) um", "1.12%", "0.67%"
+   "``vdd_2``, (3.12, 28.5) um", "1.01%", "0.66%"
+   "``vdd_3``, (3.12, 10) um", "0.99%", "0.68%"
+   "``vdd_4``, (3.12, 30) um", "1.02%", "0.66%"
+   "``vss_1``, (28.12, 46.4) um", "0.64%", "0.90%"
+   "``vss_2``, (28.12, 0) um", "0.66%", "0.90%"
+   "``vss_3``, (28.12, 3.5) um", "0.66%", "0.90%"
+
+The worst VDD reading lies at the literal FIFO's high macro
+(``u_outfifo.u_lit_hi``), as on the 1.0 GHz layouts (1.14% there).
+
+With a backlog draining under east back-pressure, both ports of every FIFO
+macro are clocked in every cycle. ``make ir_backlog`` solves that state at
+every alignment of the IR study, with each FIFO macro at its every-edge
+clock power on both pins (6.46 mW at 0.833 ns), its leakage and the 3.6 mW
+allowance, and every other instance at its workload power: 83.9 mW in the
+macros and 26.1 mW in the logic (run r24). In run r24 the study read at
+most 2.857% on VDD (bump map at (3.12, 20) um, at ``u_outfifo.u_lit_hi``)
+and 2.354% on VSS (at (28.12, 46.4) um), and 1.068% and 0.820% at the
+centred map. The limit there is 3% less the 0.075 points that probes
+between the study's points read above its worst, 2.925%; the VDD reading is
+0.068 points inside it. The wider straps over the FIFO macros took the drop at the worst
+alignment from 3.179% to 2.857% on VDD (run r23).
+
+Two records on the grade's layout, at the centred map and the worst map of
+each rail (``make ir_records GRADE=1200 IR_RECORD_CONFIG=elaenia_seq_1200
+IR_RECORD_RUN=backpressure_stall``, made on the grade's layout before run
+r24 and recorded with it): with the activity of
+the testbench's back-pressure run over its long-stall phase (5,123 to
+8,952 ns) the block draws 69.9 mW, 49.2 mW of it in the macros, and the
+drop reads at most 1.35% on VDD (``vdd_1``) and 1.08% on VSS (``vss_1``);
+with the power of the SS corner it reads at most 1.37% of 0.63 V on VDD and
+1.10% on VSS. The long-stall phase fills the FIFOs and drains them once, so
+its macro power lies below that of the study's every-edge state.
+
 Sign-off coverage
 -----------------
 
-Release 1.2 is signed off by run r20 (section Status of the README). Two of
-the sign-off command's notes bear on the hand-off.
+Release 1.2 is signed off by run r20, and release 1.3 by the whole sign-off
+runs and ``--release`` runs of run r24 (section Status of the README). Two
+of the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
 run, drawn by the seed. On the ECO layout, which is the GDS handed off, the
@@ -412,32 +522,37 @@ of the 260 windows and found no marker beyond the rules that stock blocks
 break too; on the frozen layout the whole run covered 52. The other windows
 are not checked: of the ECO layout's 57, 39 lie wholly or partly over an SRAM
 macro and 8 in the 0.35 um column at the east edge (run r20's record lists
-them).
+them). On the grade's layout the whole run covered 52 windows (run r24).
 
-Its equivalence check of the RTL with the netlist leaves the register
-compare point ``u_trim.s6_records[1]`` to 20,000 random cycles in both runs.
-The equivalence tool proves the routed and the ECO netlists equal to the RTL
+Its comparison of the RTL with the synthesized netlist leaves register
+compare points to 20,000 random cycles: ``u_trim.s6_extra[0]`` and
+``u_trim.s6_records[1]`` to ``[3]`` on the frozen netlist, and
+``u_trim.s6_records[1]`` and ``[2]`` on the ECO's and the grade's (run r24).
+The equivalence tool proves the routed, ECO and grade netlists equal to the RTL
 as a whole, at all 390 outputs and 1,176 macro input pins with ``scan_en`` at
-0, and ``make signoff`` runs both proofs. That settles the point at every
-output and macro pin that it reaches, but the register is not compared one
+0, and ``make signoff`` runs the three proofs. That settles the points at every
+output and macro pin that they reach, but the registers are not compared one
 to one with the RTL's: a run that pairs registers found no partner by name
 and ended without an answer.
 
 Open items
 ----------
 
-* Sign-off has read the IR drop at the centred map and the three worst
-  alignments of each rail in the IR study only (section Power). Probes
-  between the study's alignments read up to 0.08 points above its worst.
+* Sign-off has read the IR drop at the centred map and the listed maps
+  only, the three worst alignments of each rail in the studies of the
+  frozen and grade layouts (section Power). Probes between the study's
+  alignments read up to 0.08 points above its worst.
 * The IR drop with SS power and with the back-pressure run is a record at
-  three maps on the ECO layout only, and a long drain of a FIFO backlog is
-  not computed (section Power).
+  three maps on the ECO and grade layouts only. A long drain of a FIFO
+  backlog is solved by the project's IR study on the grade's layout only,
+  not by sign-off, and not for the 1.0 GHz layouts (sections Power and
+  1.2 GHz grade).
 * The power saving rests on the fakeram views, which charge every clock edge
   as an access. A production SRAM whose clock power depends on its enable
   would save less.
-* The register compare point ``u_trim.s6_records[1]`` is proved only as part
-  of the whole design, not register by register (section Sign-off
-  coverage).
+* The register compare points of ``u_trim`` that sign-off leaves to random
+  cycles are proved only as part of the whole design, not register by
+  register (section Sign-off coverage).
 * Scan capture is neither timed nor simulated. ``scan_en`` is held constant
   in each mode, so its change between shift and capture has no timing.
 * The written shift constraints were checked in OpenSTA only, with the clock
@@ -449,3 +564,6 @@ Open items
   figure of a path through a macro are estimates.
 * The abstract has not been used at a top level, and no DRC or LVS was run
   on it.
+* A clean ``make signoff`` of a commit that lists bump map ``vdd_4`` has not
+  been run: run r24 failed only the grade's list check, and the readings
+  at ``vdd_4`` and the list checks were run on its build afterwards.

@@ -233,3 +233,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0 (router)
      - not run (stopped)
      - not read (run r24 reads it)
+   * - r24 release 1.3: whole make signoff of all three configurations, clean build; exit 1 on the grade's bump-map list check; then --release on all three, and vdd_4 read on the same build
+     - d2dd86c (vdd_4: 195bef1)
+     - SIGNOFF PASS for all three, then --release PASS for all three; 39 of 40 parts passed; backlog drop VDD 2.857%, VSS 2.354% over 374 alignments
+     - +110.6 frozen, +100.1 ECO, +83.2 grade (period 833)
+     - 0
+     - +8.2 frozen, +8.1 ECO, +7.8 grade, at FF
+     - 0 (router)
+     - 0 (deck)
+     - 8,467 frozen, 8,770 ECO, 8,639 grade

@@ -15,48 +15,71 @@ eco_picture` draws (`build/eco/eco.png`), scaled to 400 pixels wide: the
 window banks stand in two columns in the middle, the FIFO macros at the east
 edge, and the step pins along the west edge.
 
+The same RTL is also built as a 1.2 GHz speed grade (`make GRADE=1200 ...`,
+configuration `elaenia_seq_1200`): closed at 0.833 ns on the late kit release,
+in the same outline, pins, macro places and scan structure, so that a chip
+can carry either grade in the same slot. Its results are in the table's last
+column, and its hand-off views in `views/grade_1200/`.
+
+![Routed layout of the 1.2 GHz grade](doc/layout_1200.png)
+
+The grade's routed layout as `make GRADE=1200 final` draws it
+(`build/grade_1200/pnr/reports/6_route.png`), scaled to 400 pixels wide: the
+same outline, pins and macro places, with the wider M6 and M7 straps over
+the FIFO macros at the east edge.
+
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
 chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below is from run r20 on a fresh clone of commit d8c1ee5
-(release 1.2) with an empty build folder. Its `make signoff` exited 0 after
-6,604 s: SIGNOFF PASS for the frozen design (`elaenia_seq`, installed kit)
-and for the ECO (`elaenia_seq_eco`, updated kit), and every own check
-passing, sign-off's IR check at every bump map of `signoff/bump_maps.txt` on
-both layouts among them. `signoff run --release` then passed on both, one at
-a time (section Status). Both layouts equal run r19's, whose figures are the
-same. Earlier figures are kept in `runs/`.
+Every figure below is from run r24 on a fresh clone of commit d2dd86c with
+an empty build folder, and its further readings at bump map `vdd_4` on the
+same build. Its `make signoff` ran for 17,407 s and gave SIGNOFF PASS for
+the frozen design (`elaenia_seq`, installed kit), the ECO
+(`elaenia_seq_eco`, updated kit) and the 1.2 GHz grade (`elaenia_seq_1200`,
+updated kit), with every own check passing but one: the list of bump maps
+missed the grade's second worst VDD alignment, (3.12, 30) um, where the
+grade's IR study reads 1.015% against 1.004% at the listed `vdd_2`, 0.011
+points below and outside the check's 0.01-point margin. So `make signoff`
+exited 1. The list now names that alignment as `vdd_4` (commit 195bef1), and
+on the same build sign-off's IR check at `vdd_4` passed on all three layouts
+and the list check passed for the frozen and the grade's study (at most
+1.03% on VDD and 0.66% on VSS at `vdd_4`). A clean `make signoff` of a
+commit that holds `vdd_4` has not been run yet. `signoff run --release`
+passed on all three, one at a time (section Status). The frozen and ECO
+layouts are the same files as release 1.2's (run r20), and their figures are
+the same. Earlier figures are kept in `runs/`.
 Power and IR figures rest on the macros' typical views and are estimates.
 
-| target | limit | frozen | ECO, updated kit |
-|---|---|---|---|
-| throughput (workload) | 15.5 bytes per cycle or more | 15.96 | 15.96 |
-| latency | 14 cycles (with the specification's condition) | 14 | 14 |
-| size | about 50,000 cells | 50,234 cells, 12,414 flops (SLOTS = 4) | same netlist |
-| outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | unchanged |
-| starting utilization | 53% | 53.20% | |
-| setup, both modes, SS/TT/FF | met | +110.6 ps (func, SS) | +100.1 ps (func, SS) |
-| hold, both modes, SS/TT/FF | met | +8.2 ps (FF) | +8.1 ps (FF) |
-| clock skew at clk port registers | 50 ps | 17.0 ps at SS | 16.6 ps at SS |
-| SLVT share | at most 35% of cells | 5.2% (3,311 of 63,961) | 5.2% (3,529 of 68,263) |
-| scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | all shift through |
-| static IR drop, centred bump map | 3% per rail | 0.72% VDD, 0.62% VSS | 0.70% VDD, 0.63% VSS |
-| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 1.14% VDD, 0.56% VSS | 1.14% VDD, 0.56% VSS |
-| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 1.03% VDD, 0.59% VSS | 1.03% VDD, 0.59% VSS |
-| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 1.02% VDD, 0.54% VSS | 1.02% VDD, 0.55% VSS |
-| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.67% VDD, 0.92% VSS | 0.65% VDD, 0.92% VSS |
-| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.69% VDD, 0.88% VSS | 0.67% VDD, 0.88% VSS |
-| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.68% VDD, 0.85% VSS | 0.66% VDD, 0.85% VSS |
-| power (workload, TT) | at most 70 mW (aim) | 60.2 mW (38.3 mW in the macros) | 60.6 mW |
-| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 203 of 260 windows over 21 draws; 0 shorts, 0 opens |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same |
-| mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same |
-| banned cells after the kit update | none | | 0 (4,091 replaced by 8,393 cells, 2 SLVT flip-flops swapped to LVT) |
-| other instances changed by the ECO | at most 3% | | 0 of 67,122 (0.00%) |
-| macros, pins, outline moved by the ECO | none | | none |
+| target | limit | frozen | ECO, updated kit | 1.2 GHz grade, updated kit |
+|---|---|---|---|---|
+| throughput (workload) | 15.5 bytes per cycle or more; grade also 18.6 GB/s | 15.96 | 15.96 | 15.96, 19.15 GB/s |
+| latency | 14 cycles (with the specification's condition) | 14 | 14 | 14 |
+| size | about 50,000 cells | 50,234 cells, 12,414 flops (SLOTS = 4) | same netlist | 53,274 cells from synthesis, 53,116 at sign-off, 12,414 flops |
+| outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | unchanged | same as release 1.2 |
+| starting utilization | 53% (grade: within one point, same core) | 53.20% | | 53.99% (6,769.6 um2 in synthesis) |
+| setup, both modes, SS/TT/FF | met (grade at 0.833 ns) | +110.6 ps (func, SS) | +100.1 ps (func, SS) | +83.2 ps (func, SS) |
+| hold, both modes, SS/TT/FF | met | +8.2 ps (FF) | +8.1 ps (FF) | +7.8 ps (FF) |
+| clock skew at clk port registers | 50 ps (grade 41.65 ps) | 17.0 ps at SS | 16.6 ps at SS | 9.1 ps at SS |
+| SLVT share | at most 35% of cells | 5.2% (3,311 of 63,961) | 5.2% (3,529 of 68,263) | 10.5% (6,980 of 66,357) |
+| scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | all shift through | same chains, all shift through |
+| static IR drop, centred bump map | 3% per rail | 0.72% VDD, 0.62% VSS | 0.70% VDD, 0.63% VSS | 0.76% VDD, 0.73% VSS |
+| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 1.14% VDD, 0.56% VSS | 1.14% VDD, 0.56% VSS | 1.12% VDD, 0.67% VSS |
+| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 1.03% VDD, 0.59% VSS | 1.03% VDD, 0.59% VSS | 1.01% VDD, 0.66% VSS |
+| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 1.02% VDD, 0.54% VSS | 1.02% VDD, 0.55% VSS | 0.99% VDD, 0.68% VSS |
+| static IR drop, bump map vdd_4, (3.12, 30) um | 3% per rail | 1.03% VDD, 0.58% VSS | 1.03% VDD, 0.57% VSS | 1.02% VDD, 0.66% VSS |
+| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.67% VDD, 0.92% VSS | 0.65% VDD, 0.92% VSS | 0.64% VDD, 0.90% VSS |
+| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.69% VDD, 0.88% VSS | 0.67% VDD, 0.88% VSS | 0.66% VDD, 0.90% VSS |
+| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.68% VDD, 0.85% VSS | 0.66% VDD, 0.85% VSS | 0.66% VDD, 0.90% VSS |
+| power (workload, TT) | at most 70 mW (aim at 1.0 GHz; the plan expects about 72 mW for the grade) | 60.2 mW (38.3 mW in the macros) | 60.6 mW | 71.2 mW (45.1 mW in the macros) |
+| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 203 of 260 windows over 21 draws; 0 shorts, 0 opens | 0 violations in 52 of 260 windows; 0 shorts, 0 opens |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same | 100% lines, 100% branches |
+| mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same | 26 of 30 (86.7%), 20 of 20 in control |
+| banned cells after the kit update | none | | 0 (4,091 replaced by 8,393 cells, 2 SLVT flip-flops swapped to LVT) | 0 (excluded from synthesis on) |
+| other instances changed by the ECO | at most 3% | | 0 of 67,122 (0.00%) | no ECO |
+| macros, pins, outline moved by the ECO | none | | none | same pins and outline as the 1.0 GHz abstract (`make GRADE=1200 check_abstract`) |
 
 ## Building
 
@@ -71,7 +94,7 @@ Power and IR figures rest on the macros' typical views and are estimates.
 | `make final` | clock tree, routing, extraction, GDS and the layout picture |
 | `make ir_offsets` | the floorplan IR estimate with the bump map shifted over one pitch |
 | `make ir_study` | the IR drop of both routed layouts at 374 alignments of the bump map, with sign-off's workload power, and the three worst alignments of each rail |
-| `make bump_maps` | the sign-off bump maps that `signoff/bump_maps.txt` lists: centred, and the three worst alignments of each rail |
+| `make bump_maps` | the sign-off bump maps that `signoff/bump_maps.txt` lists: centred, and the three worst alignments of each rail in the studies of the frozen and grade layouts (seven maps beside the centred one) |
 | `make ir_worst` | sign-off's IR check on both layouts at each of those alignments but the centred one, which the whole runs read |
 | `make ir_listed` | holds `signoff/bump_maps.txt` to the study's worst alignments |
 | `make ir_records` | power and IR on the ECO layout with the testbench's back-pressure run, and IR with the power of the SS corner, at the centred map and the worst map of each rail, as records |
@@ -82,53 +105,61 @@ Power and IR figures rest on the macros' typical views and are estimates.
 | `make check_eco` | the ECO held to its targets against the frozen layout |
 | `make macro_paths` | the worst hold path into a macro input, the worst enable setup path into a macro clock gate and the macro clock transitions, on both layouts at SS and FF |
 | `make drc_draws` | sign-off's DRC on the ECO layout with five further seeds, and the count of windows covered |
-| `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, and every own check, among them the IR study on the frozen layout and sign-off's IR check at every listed bump map on both layouts, side by side where they are independent (one whole sign-off at a time), with each part's log and time in `build/signoff/parts`; exits 0 only on SIGNOFF PASS for both with every own check passing |
+| `make GRADE=1200 TARGET` | any target above for the 1.2 GHz grade, in `build/grade_1200`, with its constraints (`constraints/grade_1200`), design description (`design_1200.json`), sign-off configuration and layout settings (`flow/grade_1200.tcl`), on the updated kit from synthesis on |
+| `make GRADE=1200 check_abstract` | holds the grade's abstract to the 1.0 GHz one: outline, pins, pin layers and supply pins |
+| `make path_classes` | the worst setup path of each class (ports, macros, macro gate enables, intake, coverage scan, stage 5 recurrence, trim and record formation, literal crossbar, output FIFOs, registers) at placement, or after routing with `PATHS_STAGE=6_route` |
+| `make GRADE=1200 ir_backlog` | the IR study of the grade's routed layout with a backlog draining: each FIFO macro at its every-edge clock power on both pins and the macro allowance, the rest at sign-off's workload power, at every alignment, held to 3% less the study's probe margin |
+| `make GRADE=1200 ir_backlog_breakdown` | the drop at the worst alignment of each rail of the last `ir_backlog`, split by layer |
+| `make power_groups` | sign-off's workload power of a whole run split into the window banks, the literal FIFO, the record FIFO, the clock tree and the logic |
+| `make signoff` | the frozen flow and its sign-off, the kit update, the ECO and its sign-off, the 1.2 GHz grade and its sign-off, and every own check on each layout, among them the IR study of the frozen and grade layouts, the grade's study with a backlog draining, and sign-off's IR check at every listed bump map, side by side where they are independent (one whole sign-off at a time), with each part's log and time in `build/signoff/parts`; exits 0 only on SIGNOFF PASS for all three with every own check passing |
 
 `make ci` runs the model tests, `signoff run signoff/elaenia_seq.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement (which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the layout check, the equivalence
 check of the placed netlist and the early sign-off checks on the placed DEF,
-and the bad-input tests of the layout check, the flow's checks, the IR
-estimate, the IR study, and the ECO, view, hand-off SDC, DRC window and
-kit-update checks.
+the same from synthesis to the early checks for the 1.2 GHz grade, and the
+bad-input tests of the layout check, the flow's checks, the IR estimate, the
+IR study, and the ECO, view, hand-off SDC, DRC window, abstract, power group
+and kit-update checks.
 
 The steps run in two lanes of at most four threads each. Place takes eight
 threads and runs alone, after synthesis and the tests that need no build.
 The sign-off, which needs no build either, starts after place, beside a lane
-with the checks of the placed design and the kit-update test, so the run
-never holds more than eight threads. Each step writes its log to
+with the checks of the placed design, the grade's steps and the kit-update
+test. The grade's placement takes eight threads beside the sign-off's four,
+so the run holds twelve threads for that half minute and at most eight
+otherwise. Each step writes its log to
 `build/ci/STEP.log`, and `build/ci/times.txt` gives each step's start,
 length, threads and result. After a failure no further step starts, and
 `make ci` fails once the running steps have ended.
 
 | step | what it runs | start (s) | seconds | threads |
 |---|---|---|---|---|
-| model | model tests | 1 | 6 | 1 |
-| synth | synthesis | 1 | 62 | 4 |
-| checks_bad | bad-input tests of the layout check, IR estimate, IR study, ECO, views, hand-off SDC and DRC windows | 7 | 25 | 2 |
-| place | floorplan to global placement with the flow's checks, and its picture | 63 | 25 | 8 |
-| equivalence | equivalence of the placed netlist with the RTL | 88 | 18 | 4 |
-| signoff | sign-off's lock, design, bench, mutants and coverage | 88 | 378 | 4 |
-| layout | layout check, and the bad-input test of the flow's checks on the placed design | 106 | 17 | 4 |
-| early | sign-off's early checks on the placed DEF | 123 | 183 | 4 |
-| kit_update_bad | bad-input test of the kit update | 306 | 119 | 4 |
-| total | | | 466 | 8 at most |
+| model | model tests | 0 | 5 | 1 |
+| synth | synthesis | 0 | 51 | 4 |
+| checks_bad | bad-input tests of the layout check, IR estimate, IR study, ECO, views, hand-off SDC, DRC windows, abstract check and power groups | 5 | 29 | 2 |
+| place | floorplan to global placement with the flow's checks, and its picture | 51 | 24 | 8 |
+| equivalence | equivalence of the placed netlist with the RTL | 75 | 18 | 4 |
+| signoff | sign-off's lock, design, bench, mutants and coverage | 75 | 377 | 4 |
+| grade_synth | the grade's kit update and synthesis | 93 | 93 | 4 |
+| layout | layout check, and the bad-input test of the flow's checks on the placed design | 186 | 18 | 4 |
+| grade_place | the grade's floorplan to global placement with the flow's checks | 204 | 31 | 8 |
+| early | sign-off's early checks on the placed DEF | 235 | 174 | 4 |
+| grade_equivalence | equivalence of the grade's placed netlist with the RTL | 409 | 22 | 4 |
+| kit_update_bad | bad-input test of the kit update | 431 | 99 | 4 |
+| grade_layout | layout check of the grade's placed design | 452 | 10 | 4 |
+| grade_early | sign-off's early checks on the grade's placed DEF | 462 | 201 | 4 |
+| total | | | 663 | 12 at most (grade_place beside signoff) |
 
 The figures are from one run of `.ci/run` with an empty HOME, in a fresh
-clone of commit c53788c with an empty build folder, while other jobs ran on
-the machine; it passed every step in 470 s, 466 s of them in `make ci`. The
-lock check was not applicable in that clone, which lacked the locked files,
-and takes under a second. The sign-off step holds the total: it starts when
-place ends and is the longest step, and the other lane ends 41 s before it.
-Later runs of `.ci/run` on fresh clones passed in 816 s at commit 0599304,
-beside an IR study of eight processes and a sign-off run of ten (811 s in
-`make ci`, the sign-off step 609 s), and in 724 s at commit acfa7a3, beside
-six DRC draws (721 s in `make ci`, the sign-off step 615 s). Before the lanes the same steps ran one
-after another and took 978 s on a
-quiet machine (model 8 s, signoff 471 s, synth 70 s, place 27 s, layout
-22 s, checks_bad 145 s with the kit-update test, equivalence 22 s, early
-213 s), and 2,663 s on a loaded one.
+clone of commit d2dd86c with an empty build folder, while an IR study of
+eight single-thread processes ran on the same machine; it passed all 14
+steps in 666 s, 663 s of them in `make ci`. The grade's steps form a chain
+of their own after place, in whichever lane is free, and the grade's early
+sign-off checks end the run. The run is within the 20-minute aim with
+537 s to spare. Earlier runs: 466 s at commit c53788c, before the grade's
+steps, on a machine with other jobs; 978 s with every step one after another.
 
 Stages are redone when the content of their inputs changes. Each layout
 stage runs at its own fixed thread count, whatever target builds it, so one
@@ -169,53 +200,77 @@ integration needs.
 
 ## Status
 
-Release 1.2 is commit d8c1ee5. It gates each SRAM macro's clock pin with a
-clock gate of its own, enabled by the access enable that the pin already
-takes, so that the macros are clocked only in cycles with an access (RTL
-frozen at aaa816e; runs r18 to r20). The clock tree step hangs the gates on
-the register tree in place of the macro pins and keeps every port's buffer,
-and the core is held at its release size. Workload power at TT fell from
-96.9 mW to 60.2 mW (frozen) and the worst static drop at the listed bump maps
-from 2.94% to 1.14%, with function, latency, throughput, memories, outline
-and pins unchanged. `make signoff` runs its parts side by side and starts
-the IR study once sign-off's IR check at the bump maps has passed, so that
-the machine's memory holds the study and the ECO's sign-off together.
+Release 1.3 adds the 1.2 GHz grade, `elaenia_seq_1200`: the release 1.2 RTL
+(frozen at aaa816e, unchanged in this release) closed at 0.833 ns on the late
+kit release, with the kit's banned cells excluded from synthesis on, in the
+same outline, pins, pin layers, supply pins, macro places, scan chains and
+macro clock gates (runs r21 to r24). Synthesis uses the area goal, the only
+one that fits the core at 53.99% starting utilization (r21). The first
+attempt closed: at placement two trim endpoints missed by 34.8 ps, and the
+routed layout passes with +83.2 ps at SS. The grid over the six FIFO macros
+has wider M5, M6 and M7 straps, which took the drop with a backlog draining
+from 3.18% to 2.86% at the study's worst VDD alignment (r22, r23). The grade's
+hand-off views are in `views/grade_1200/`, and `doc/integration.rst` has a
+section on the grade. The 1.0 GHz design and its ECO rebuild to release 1.2's
+layouts bit for bit (routed DEF `d2ece82a7c011ddf`, ECO DEF
+`405ba6c37c43a7c4`, first 16 hex digits of the sha256); the grade's routed
+DEF is `3aa66bb37adb2f79`.
 
-Run r20, one `make signoff` of the release commit on an empty build folder,
-exited 0 with SIGNOFF PASS for both configurations and every own check
-passing. `signoff run --release` then gave SIGNOFF PASS for both, one at a
-time (29 and 31 checks passed). Run r19, on commit f239e8a with the same
-layouts, had exited 1 when the machine ran out of memory.
+Run r24, one `make signoff` of commit d2dd86c on an empty build folder, gave
+SIGNOFF PASS for all three configurations, and every own check passed but
+the grade's list check of the bump maps, so it exited 1 (section Targets and
+results). `signoff run --release` then gave SIGNOFF PASS for all three, one
+at a time (29, 31 and 30 checks passed, 2,280, 2,340 and 2,717 s). The
+grade's IR study with a backlog draining read at most 2.857% on VDD and
+2.354% on VSS of 3%, with the study's 0.075-point probe margin 2.932% and
+2.429%. With `vdd_4` added to the list (commit 195bef1), sign-off's IR check
+at that map and both list checks passed on the same build; release 1.3
+therefore still needs one clean `make signoff` of a commit that holds
+`vdd_4`, and stays open until it has passed.
+
+Release 1.2 (commit d8c1ee5, runs r18 to r20) gated each SRAM macro's clock
+pin with a clock gate of its own, which took workload power at TT from
+96.9 mW to 60.2 mW (frozen) and the worst static drop at the listed bump maps
+from 2.94% to 1.14%.
 
 `signoff/pending` is empty.
 
 Open:
 
 - Sign-off's DRC has covered 203 of the ECO layout's 260 windows (the
-  whole run's draw and twenty further seeds of `make drc_draws`, run r20) and
-  52 of the frozen layout's; the other windows are not checked. The last
-  draws found no new window; 39 of the 57 unread windows lie over an SRAM
-  macro, wholly or partly.
-- Sign-off's IR check has read the centred map and the three worst
-  alignments of each rail in the IR study; elsewhere the figures are the
-  study's, which solves 374 alignments, and probes between its points read
-  up to 0.08 points more (run r16). IR with the back-pressure run and at SS
-  is read only as a record, at three maps on the ECO layout (run r19).
-- The testbench's back-pressure run holds the east port back only in
-  bursts; a backlog draining for many cycles, with both FIFO ports clocked in
-  every cycle, draws up to release 1.1's power, which no run computes for
-  this release.
+  whole run's draw and twenty further seeds of `make drc_draws`, run r20),
+  and 52 of the frozen layout's and of the grade's; the other windows are not
+  checked. The last draws on the ECO layout found no new window; 39 of its
+  57 unread windows lie over an SRAM macro, wholly or partly.
+- Sign-off's IR check has read the centred map and the listed maps, which
+  hold the three worst alignments of each rail in the IR studies of the
+  frozen and grade layouts (the grade's second VDD pick as `vdd_4`);
+  elsewhere the figures are the studies', which solve 374 alignments, and
+  probes between their points read up to 0.08 points more (run r16). IR
+  with the back-pressure run and at SS is read only as a record, at three
+  maps, on the ECO layout (run r19) and on the grade's layout (recorded
+  in run r24).
+- The drop with a backlog draining, both FIFO ports clocked in every cycle,
+  is solved only for the grade, by the project's IR study and not by
+  sign-off (at most 2.857% on VDD and 2.354% on VSS of 3%, with the study's 0.075-point probe margin 2.932% and 2.429%, run r24). For the 1.0 GHz layouts that state draws up
+  to release 1.1's power, which no run computes for them.
 - The power saving rests on the fakeram views, which charge every clock
   edge as an access. A production SRAM whose clock power depends on its
   enable would save less.
-- The register compare point `u_trim.s6_records[1]` rests on random cycles
-  in sign-off's own check on both layouts; the
-  equivalence tool proves the routed and ECO netlists equal to the RTL as a
-  whole, but not register by register.
+- Sign-off's comparison of the synthesized netlist with the RTL leaves
+  compare points that rest on 20,000 random cycles: four on the frozen
+  netlist (`u_trim.s6_extra[0]` and `u_trim.s6_records[1]` to `[3]`), and two
+  on the ECO's and the grade's (`u_trim.s6_records[1]` and `[2]`). The
+  equivalence tool proves the routed, ECO and grade netlists equal to the
+  RTL as a whole, but not register by register.
 - Scan capture is neither timed nor simulated; the scan check shifts only.
 - The macros have typical views only, so power, IR drop and paths through
   them are estimates.
-- Three mutants survive the testbench. That `~cut_pending` in `seq_intake`
-  changes no output rests on reading the RTL, with no proof run, and the two
-  BLOCKS counter terms survive because the runs are too short to reach them
-  (`doc/verification.rst`, which lists the other known weaknesses).
+- Three mutants survive the testbench at 1.0 GHz. That `~cut_pending` in
+  `seq_intake` changes no output rests on reading the RTL, with no proof run,
+  and the two BLOCKS counter terms survive because the runs are too short to
+  reach them. The grade has a fourth survivor, bit 6 of a comparison term in
+  `u_scan.search[4].candidate` (`rtl/seq_scan.v:143`), which the `apb_reset`
+  run kills at 1.0 GHz but no run meets at 0.833 ns; the testbench is locked,
+  so it is listed as a miss (`doc/verification.rst`, which lists the other
+  known weaknesses).
