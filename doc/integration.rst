@@ -427,7 +427,7 @@ views, from the grade's routed database.
 The budgets are taken as in section Port budgets, from the mean arrival of
 each clock at its registers on the layout, and the neighbours' side of them
 shrinks in the same proportion. Throughput is 15.96 bytes a cycle in the
-workload, 19.2 GB/s at 1.2 GHz, and latency stays 14 cycles.
+workload, 19.15 GB/s at 1.2 GHz (run r24), and latency stays 14 cycles.
 
 What is the same: the die, core, pins (each shape, layer and place), supply
 pins, macro places and orientations, the abstract's obstructions, the scan
