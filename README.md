@@ -158,7 +158,9 @@ eight single-thread processes ran on the same machine; it passed all 14
 steps in 666 s, 663 s of them in `make ci`. The grade's steps form a chain
 of their own after place, in whichever lane is free, and the grade's early
 sign-off checks end the run. The run is within the 20-minute aim with
-537 s to spare. Earlier runs: 466 s at commit c53788c, before the grade's
+537 s to spare. A second run of `.ci/run` on a fresh clone of commit cb2d10c,
+with no other job on the machine, passed all 14 steps in 670 s (666 s in
+`make ci`; sign-off step 407 s, grade_early 180 s). Earlier runs: 466 s at commit c53788c, before the grade's
 steps, on a machine with other jobs; 978 s with every step one after another.
 
 Stages are redone when the content of their inputs changes. Each layout
