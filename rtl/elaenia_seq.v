@@ -111,16 +111,20 @@ module elaenia_seq (
   wire       capture;
   wire       capture_restart;
   wire       capture_changed;
+  wire       config_hold;
+  wire       block_open;
   wire       credit_ok;
   wire       advance;
 
   // status
   wire intake_empty;
+  wire intake_drained;
   wire scan_empty;
   wire trim_empty;
   wire literal_empty;
   wire fifo_empty;
   wire pipe_empty = intake_empty & scan_empty & trim_empty;
+  wire pipe_drained = intake_drained & scan_empty & trim_empty;
   wire pipe_idle = pipe_empty & literal_empty & fifo_empty;
 
   // counter events
@@ -171,6 +175,7 @@ module elaenia_seq (
     .capture             (capture),
     .capture_restart     (capture_restart),
     .capture_changed     (capture_changed),
+    .config_hold         (config_hold),
     .credit_ok           (credit_ok),
     .advance             (advance),
     .s1_valid            (s1_valid),
@@ -190,8 +195,9 @@ module elaenia_seq (
     .ev_error_step       (ev_error_step),
     .ev_errors           (ev_errors),
     .ev_cut              (ev_cut),
-    .block_open          (),
-    .intake_empty        (intake_empty)
+    .block_open          (block_open),
+    .intake_empty        (intake_empty),
+    .intake_drained      (intake_drained)
   );
 
   // stages 4 and 5
@@ -347,6 +353,8 @@ module elaenia_seq (
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .pipe_empty       (pipe_empty),
+    .pipe_drained     (pipe_drained),
+    .block_open       (block_open),
     .pipe_idle        (pipe_idle),
     .ev_step          (ev_step),
     .ev_stall         (ev_stall),
@@ -363,7 +371,8 @@ module elaenia_seq (
     .core_active      (core_active),
     .capture          (capture),
     .capture_restart  (capture_restart),
-    .capture_changed  (capture_changed)
+    .capture_changed  (capture_changed),
+    .config_hold      (config_hold)
   );
 
   // Scan outputs are driven once the chains are stitched.

@@ -21,6 +21,7 @@ module seq_intake #(
   input  wire                  capture,
   input  wire                  capture_restart,
   input  wire                  capture_changed,
+  input  wire                  config_hold,
   input  wire                  credit_ok,
   input  wire                  advance,
 
@@ -45,7 +46,8 @@ module seq_intake #(
   output reg                   ev_cut,
 
   output wire                  block_open,
-  output wire                  intake_empty
+  output wire                  intake_empty,
+  output wire                  intake_drained
 );
 
   // side band fields, kept in step with seq_trim and the top
@@ -71,7 +73,7 @@ module seq_intake #(
 
   wire accept = in_valid & in_ready;
   wire take_cut = advance & cut_pending;
-  wire take_step = advance & head_valid & ~cut_pending;
+  wire take_step = advance & head_valid & ~cut_pending & ~(config_hold & ~open);
 
   // Ready looks only at the entries held and at its own last value, never at the
   // acceptance or at advance. Three entries still keep the full rate.
@@ -403,5 +405,7 @@ module seq_intake #(
   end
 
   assign intake_empty = ~head_valid & ~s1_valid & ~cut_pending;
+
+  assign intake_drained = ~s1_valid & ~cut_pending;
 
 endmodule

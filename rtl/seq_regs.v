@@ -13,6 +13,8 @@ module seq_regs (
   output wire        apb_pready,
   output wire        apb_pslverr,
   input  wire        pipe_empty,
+  input  wire        pipe_drained,
+  input  wire        block_open,
   input  wire        pipe_idle,
   input  wire        ev_step,
   input  wire        ev_stall,
@@ -29,7 +31,8 @@ module seq_regs (
   output wire        core_active,
   output reg         capture,
   output reg         capture_restart,
-  output reg         capture_changed
+  output reg         capture_changed,
+  output wire        config_hold
 );
 
   localparam COUNTERS = 7;
@@ -45,6 +48,10 @@ module seq_regs (
   reg                  ctrl_format;
   reg  [4:0]           min_match;
   reg  [7:0]           prop_delay;
+  reg                  held_format;
+  reg  [4:0]           held_min_match;
+  reg  [7:0]           held_prop_delay;
+  reg  [2:0]           reset_settle;
   reg                  snapshot_request;
   reg                  snapshot_loaded;
   reg                  response_ready;
@@ -58,6 +65,8 @@ module seq_regs (
   // core domain state
   reg                  active_state;
   reg                  restart_pending;
+  reg                  apply_pending;
+  reg                  enable_echo;
   reg  [3:0]           reset_hold;
   reg                  reset_status;
   reg                  idle_status;
@@ -80,6 +89,7 @@ module seq_regs (
   wire                 active_seen;
   wire                 reset_seen;
   wire                 idle_seen;
+  wire                 echo_seen;
   wire [5:0]           sticky_seen;
   wire [BANK_WIDTH-1:0] counts;
 
@@ -101,6 +111,12 @@ module seq_regs (
     .clk (apb_pclk),
     .d   (acknowledge),
     .q   (acknowledge_seen)
+  );
+
+  seq_sync u_echo_sync (
+    .clk (apb_pclk),
+    .d   (enable_echo),
+    .q   (echo_seen)
   );
 
   seq_sync u_active_sync (
@@ -150,10 +166,23 @@ module seq_regs (
 
   wire is_mapped = is_ctrl | is_min_match | is_prop_delay | is_status | is_snapshot | is_counter;
 
+  // core reset as the apb side sees it
+  // CORE_RESET is held for seven more apb cycles, so that the snapshot
+  // handshake, forced to 0 meanwhile, has settled when it clears.
+  always @(posedge apb_pclk) begin
+    if (reset_seen) begin
+      reset_settle <= 3'd7;
+    end else if (reset_settle != 3'd0) begin
+      reset_settle <= reset_settle - 3'd1;
+    end
+  end
+
+  wire core_in_reset = reset_seen | (reset_settle != 3'd0);
+
   // access checks
   wire config_locked = ctrl_enable | active_seen;
 
-  wire snapshot_busy = snapshot_request != acknowledge_seen;
+  wire snapshot_busy = (snapshot_request != acknowledge_seen) & !core_in_reset;
 
   wire min_match_in_range = apb_pwdata[4:0] >= 5'd4 && apb_pwdata[4:0] <= 5'd16;
 
@@ -172,7 +201,7 @@ module seq_regs (
   // counter read through the snapshot bank
   // The bank is core-domain data. Every bit is qualified here by the synchronized
   // acknowledge, so the apb side never samples the bank while the core may load it.
-  wire counter_valid = snapshot_loaded & !snapshot_busy & !reset_seen;
+  wire counter_valid = snapshot_loaded & !snapshot_busy & !core_in_reset;
 
   wire [BANK_WIDTH-1:0] bank_visible = snapshot_bank & {BANK_WIDTH{counter_valid}};
 
@@ -201,7 +230,7 @@ module seq_regs (
   wire [31:0] counter_word = counter_offset[0] ? {16'd0, counter_high} : counter_entry[31:0];
 
   // read mux
-  wire [31:0] status_word = {18'd0, sticky_seen, 4'd0, snapshot_busy, active_seen, reset_seen, idle_seen};
+  wire [31:0] status_word = {18'd0, sticky_seen, 4'd0, snapshot_busy, active_seen, core_in_reset, idle_seen};
 
   reg [31:0] read_value;
 
@@ -255,32 +284,51 @@ module seq_regs (
   assign apb_prdata = response_data & {32{apb_pready}};
 
   // configuration registers
+  wire write_ctrl = commit_ctrl & access_end;
+
+  wire write_min_match = commit_min_match & access_end;
+
+  wire write_prop_delay = commit_prop_delay & access_end;
+
+  wire       format_next = apb_reset ? 1'b0 : write_ctrl ? apb_pwdata[1] : ctrl_format;
+  wire [4:0] min_match_next = apb_reset ? 5'd4 : write_min_match ? apb_pwdata[4:0] : min_match;
+  wire [7:0] prop_delay_next = apb_reset ? 8'd16 : write_prop_delay ? apb_pwdata[7:0] : prop_delay;
+
   always @(posedge apb_pclk) begin
     if (apb_reset) begin
       ctrl_enable <= 1'b0;
-      ctrl_format <= 1'b0;
-      min_match <= 5'd4;
-      prop_delay <= 8'd16;
-    end else begin
-      if (commit_ctrl & access_end) begin
-        ctrl_enable <= apb_pwdata[0];
-        ctrl_format <= apb_pwdata[1];
-      end
-      if (commit_min_match & access_end) begin
-        min_match <= apb_pwdata[4:0];
-      end
-      if (commit_prop_delay & access_end) begin
-        prop_delay <= apb_pwdata[7:0];
-      end
+    end else if (write_ctrl) begin
+      ctrl_enable <= apb_pwdata[0];
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    ctrl_format <= format_next;
+    min_match <= min_match_next;
+    prop_delay <= prop_delay_next;
+  end
+
+  // configuration words for the core
+  // The core samples this copy. It follows the registers only while ENABLE is
+  // clear and the core's synchronized ENABLE is seen low, so an apb reset
+  // cannot change it while the core may still capture.
+  wire held_follows = !ctrl_enable & !echo_seen;
+
+  always @(posedge apb_pclk) begin
+    if (held_follows) begin
+      held_format <= format_next;
+      held_min_match <= min_match_next;
+      held_prop_delay <= prop_delay_next;
     end
   end
 
   // snapshot request toggle
-  // In reset the request takes the acknowledge, so no snapshot is pending at
-  // release. It is forced low while the core is in reset to settle power-up.
+  // The request is held through an apb reset, so a pending snapshot still
+  // completes. It is forced low while the core is in reset, which also settles
+  // power-up, and the acknowledge follows it there.
   always @(posedge apb_pclk) begin
-    if (apb_reset) begin
-      snapshot_request <= acknowledge_seen & !reset_seen;
+    if (core_in_reset) begin
+      snapshot_request <= 1'b0;
     end else if (commit_snapshot & access_end) begin
       snapshot_request <= !snapshot_request;
     end
@@ -288,7 +336,7 @@ module seq_regs (
 
   // A bank copied before a core reset is not shown after it.
   always @(posedge apb_pclk) begin
-    if (apb_reset | reset_seen) begin
+    if (apb_reset | core_in_reset) begin
       snapshot_loaded <= 1'b0;
     end else if (commit_snapshot & access_end) begin
       snapshot_loaded <= 1'b1;
@@ -296,13 +344,24 @@ module seq_regs (
   end
 
   // enable and capture
-  wire format_differs = ctrl_format != cfg_format;
+  wire format_differs = held_format != cfg_format;
 
-  wire min_match_differs = min_match != cfg_min_match;
+  wire min_match_differs = held_min_match != cfg_min_match;
 
-  wire prop_delay_differs = prop_delay != cfg_prop_delay;
+  wire prop_delay_differs = held_prop_delay != cfg_prop_delay;
+
+  wire config_differs = format_differs | min_match_differs | prop_delay_differs;
 
   wire capture_now = enable_seen & !core_reset & !active_state & pipe_empty;
+
+  // An open LZ4 block keeps its configuration to its end, because a cut would
+  // break the format's end-of-block rules. The change is applied when the
+  // block's last step has left the pipeline, and the intake holds the next step.
+  wire defer_now = capture_now & block_open & !cfg_format & config_differs;
+
+  wire apply_now = enable_seen & !core_reset & active_state & apply_pending & !block_open & pipe_drained;
+
+  wire take_config = (capture_now & !defer_now) | apply_now;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -317,27 +376,45 @@ module seq_regs (
   always @(posedge clk) begin
     if (core_reset) begin
       restart_pending <= 1'b1;
-    end else if (capture_now) begin
+    end else if (take_config) begin
       restart_pending <= 1'b0;
     end
   end
 
   always @(posedge clk) begin
-    capture <= capture_now;
-    capture_restart <= capture_now & (restart_pending | prop_delay_differs);
-    capture_changed <= capture_now & (format_differs | min_match_differs | prop_delay_differs);
+    if (core_reset) begin
+      apply_pending <= 1'b0;
+    end else if (capture_now) begin
+      apply_pending <= defer_now;
+    end else if (apply_now) begin
+      apply_pending <= 1'b0;
+    end
   end
+
+  always @(posedge clk) begin
+    capture <= take_config;
+    capture_restart <= take_config & (restart_pending | prop_delay_differs);
+    capture_changed <= capture_now & !defer_now & config_differs;
+  end
+
+  // the held step also waits out the cycle in which the window restarts
+  assign config_hold = apply_pending | capture;
 
   always @(posedge clk) begin
     if (core_reset) begin
       cfg_format <= 1'b0;
       cfg_min_match <= 5'd4;
       cfg_prop_delay <= 8'd16;
-    end else if (capture_now) begin
-      cfg_format <= ctrl_format;
-      cfg_min_match <= min_match;
-      cfg_prop_delay <= prop_delay;
+    end else if (take_config) begin
+      cfg_format <= held_format;
+      cfg_min_match <= held_min_match;
+      cfg_prop_delay <= held_prop_delay;
     end
+  end
+
+  // echo of the synchronized ENABLE for the held configuration words
+  always @(posedge clk) begin
+    enable_echo <= enable_seen;
   end
 
   assign core_active = active_state & enable_seen;

@@ -113,8 +113,8 @@ reason = "the APB reset is an outside pin, synchronized by two flops on apb_pclk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.acknowledge", "u_regs.active_state", "u_regs.idle_status", "u_regs.reset_status", "u_regs.sticky"]
-reason = "snapshot acknowledge toggle, ACTIVE, IDLE, CORE_RESET and the sticky error bits: single bits from the core into the APB side, each through seq_sync"
+from = ["u_regs.acknowledge", "u_regs.active_state", "u_regs.idle_status", "u_regs.reset_status", "u_regs.sticky", "u_regs.enable_echo"]
+reason = "snapshot acknowledge toggle, ACTIVE, IDLE, CORE_RESET, the sticky error bits and the echo of the synchronized ENABLE: single bits from the core into the APB side, each through seq_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,8 +129,8 @@ reason = "the counter snapshot bank is held stable from the acknowledge until th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.ctrl_format", "u_regs.min_match", "u_regs.prop_delay"]
-reason = "the configuration words are held stable while ENABLE or ACTIVE is set, and the core samples them only at a capture, which follows the synchronized ENABLE"
+from = ["u_regs.held_format", "u_regs.held_min_match", "u_regs.held_prop_delay"]
+reason = "the held configuration words change only while ENABLE is clear and the echo of the core's synchronized ENABLE is low, through an APB reset too, and the core samples them only at a capture or a deferred apply, both while its synchronized ENABLE is high"
 
 # The abstract and the timing models are committed, and make handoff writes
 # them again from the ECO database.
