@@ -234,7 +234,8 @@ zero and are ignored on writes.
      - bit 0 IDLE, bit 1 CORE_RESET, bit 2 ACTIVE, bit 3 SNAPSHOT_BUSY,
        bit 8 LEAD_IN, bit 9 FIRST_WHILE_OPEN, bit 10 BLOCK_LENGTH,
        bit 11 NO_BLOCK, bit 12 ZERO_OFFSET, bit 13 CUT
-     - 0 (CORE_RESET as the core)
+     - 0 (CORE_RESET as the core, SNAPSHOT_BUSY until a snapshot requested
+       before the reset completes)
    * - 0x010
      - SNAPSHOT
      - write
@@ -257,11 +258,13 @@ Counter *n* is 0 STEPS, 1 BLOCKS, 2 RECORDS, 3 LITERAL_BYTES, 4 MATCH_BYTES,
 IDLE is set while the core has no step in flight and its FIFOs, packer and east
 registers are empty. ACTIVE is set while the core runs with a captured
 configuration. CORE_RESET stays set for 15 ``clk`` cycles after the core reset
-ends, so that even a one-cycle reset is seen. The error bits and CUT are sticky
+ends, so that even a one-cycle reset is seen, and then for seven more
+``apb_pclk`` cycles while the snapshot handshake settles. SNAPSHOT_BUSY reads
+0 while CORE_RESET is set. The error bits and CUT are sticky
 in the core and are cleared by a core reset and by every capture. Counter
 registers read the snapshot bank. They read as zero while SNAPSHOT_BUSY is set,
 while the core is in reset, and after a core or APB reset until the next
-snapshot; a snapshot requested while the core is in reset is acknowledged with
+snapshot; a snapshot requested while CORE_RESET is set is acknowledged with
 zeros.
 
 An access ends with ``apb_pslverr`` high and changes nothing when it is:
@@ -319,4 +322,10 @@ Requests that meet
    * - ENABLE set again with the same configuration
      - no restart: the window, the open block and the packer resume
    * - ENABLE set with a changed PROP_DELAY
-     - the open block, if any, is cut, then the window restarts with lead-in
+     - an open Snappy block is cut, an open LZ4 block first runs to its end
+       under the applied configuration, then the window restarts with lead-in
+   * - APB reset while a capture waits for steps in flight
+     - the core captures the configuration words that were written, or sees
+       ENABLE low first and captures nothing
+   * - APB reset while a snapshot is pending
+     - the snapshot completes, and SNAPSHOT_BUSY reads set until it has

@@ -155,8 +155,17 @@ its raw step *s* - *D*, which the upstream must treat as outside the stream.
 Block cut
 ~~~~~~~~~
 
-When a capture changes any field of the applied configuration while a block is
-open, the block is closed before the new configuration takes effect. A closing
+A capture can change the applied configuration while a block is open. An LZ4
+block is never cut, because the bytes under the matches already sent cannot
+become the trailing literals that the format's end rules require. The capture
+then sets ACTIVE and clears the sticky bits, but the applied configuration
+stays in force until the block's last step. The core takes no further step
+until every step in flight has left stage 7, then applies the new
+configuration, restarting the window when PROP_DELAY changed, and takes the
+steps that waited. The sticky bits are not cleared again and no record is
+formed.
+
+A Snappy block is closed before the new configuration takes effect. A closing
 record is formed with literal length max(0, *B* - *C*), where *B* is the base
 of the block's next step (16 times the steps processed), match length 0,
 offset 0, trailing length 0 and the block-end flag set. The literals already
@@ -370,17 +379,25 @@ Crossings
 All crossings between the two clocks go through ``seq_sync`` (two flip-flops)
 or are held data qualified by one:
 
-* CTRL.ENABLE crosses to the core through ``seq_sync``. The configuration
-  words are held stable by the APB side whenever ENABLE or ACTIVE is set, and
-  the core samples them only while its synchronized ENABLE is high.
-* ACTIVE, CORE_RESET, IDLE and each sticky error bit cross to the APB side
-  through ``seq_sync``.
+* CTRL.ENABLE crosses to the core through ``seq_sync``. The core samples a
+  held copy of FORMAT, MIN_MATCH and PROP_DELAY, and only while its
+  synchronized ENABLE is high. The copy follows the registers only while
+  ENABLE is clear and the core's synchronized ENABLE, echoed back through
+  ``seq_sync``, is seen low. An APB reset returns the registers to their
+  defaults at once but the copy only after that, so the core captures either
+  the words that were written or nothing.
+* ACTIVE, CORE_RESET, IDLE, the ENABLE echo and each sticky error bit cross to
+  the APB side through ``seq_sync``.
 * A counter snapshot is a toggle request from the APB side and a toggle
   acknowledge from the core, each through ``seq_sync``. The core copies all
   counters into its snapshot bank in one cycle when it sees the request, then
   toggles the acknowledge; the APB side reads the bank only when the
   synchronized acknowledge equals the request, and the bank does not change
-  until the next request.
+  until the next request. While the APB side sees CORE_RESET it holds the
+  request at 0, and the acknowledge follows it. The APB side shows CORE_RESET
+  for seven more ``apb_pclk`` cycles after its synchronized copy falls, so the
+  handshake has settled when it clears. An APB reset leaves the request as it
+  is, so a snapshot already requested completes.
 
 Resets
 ------
@@ -411,7 +428,10 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 The APB registers return to their defaults, which clears ENABLE. While the APB
-logic is in reset ``apb_pready`` is low, so no access completes. The core
+logic is in reset ``apb_pready`` is low, so no access completes. The held
+copy of the configuration words keeps its value until the core has seen
+ENABLE low (section Crossings), so a capture that waits for steps in flight
+takes the words that were written or does not happen. The core
 sees ENABLE fall and behaves as for a cleared ENABLE: ``in_ready`` falls,
 the steps in flight drain normally to the east port, and the window, the open
 block, the counters and the applied configuration are kept. Software then
@@ -428,7 +448,8 @@ accepted finish normally. When the core sees ENABLE high, is out of reset and
 has no step in flight, it captures FORMAT, MIN_MATCH and PROP_DELAY (the
 applied configuration) and sets ACTIVE. A capture after a core reset, or one
 that changes PROP_DELAY, restarts the window. A capture that changes any field
-while a block is open first cuts that block. ACTIVE falls when the core sees
+while a block is open first cuts a Snappy block, while an open LZ4 block keeps
+the applied configuration to its end (section Block cut). ACTIVE falls when the core sees
 ENABLE low. The configuration registers can be written only while both ENABLE
 and ACTIVE are clear, so the registers and the applied configuration never
 disagree while the core is active.
