@@ -44,8 +44,9 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
        wrapped in 17 bits and a match 9 bytes before the end was taken. With
        MIN_MATCH 16, *e* - *M* wrapped and a 4-byte match was taken.
      - serious
-     - Thresholds and ends are 18-bit signed, so an LZ4 block under 13 bytes
-       has no enabled lane (specification, Coverage rule).
+     - Thresholds and ends are 18-bit signed, so an LZ4 block under 12 bytes
+       has no enabled lane and a 12-byte block can take only lane 0
+       (specification, Coverage rule).
      - ``edges`` (*E* = 1, 4, 5, 8, 12, 13, 16, 17, both formats, MIN_MATCH 4
        and 16) and ``test_end_rules`` in the model tests
    * - 4

@@ -143,12 +143,12 @@ Neighbours
 ~~~~~~~~~~
 
 The formatter must take literal words without waiting for a record
-(``lit_ready`` never depends on ``rec_valid``) and must hold a whole block of
-literals, 65,536 bytes, ahead of the record that counts them (interface, East
-ports). The formatter is reset with ``rst_n`` and discards the partial block.
-After a core reset the window restarts and the first PROP_DELAY steps are
-lead-in, so the match finder must start a fresh stream (specification, Core
-reset alone).
+(``lit_ready`` never depends on ``rec_valid``) and must hold as many literal
+words ahead of the record that counts them as the interface document requires
+(East ports). The formatter is reset with ``rst_n`` and discards the partial
+block. After a core reset the window restarts and the first PROP_DELAY steps
+are lead-in, so the match finder must start a fresh stream (specification,
+Core reset alone).
 
 Clocks
 ------

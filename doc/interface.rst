@@ -56,6 +56,10 @@ steps earlier. A proposal (offset *O*, length *L*) for byte position *p*
 states that the *L* bytes from *p* equal the *L* bytes from *p* - *O* of the
 byte stream; the block relies on this and does not check it.
 
+While ``rst_n`` is asserted the match finder may keep its offer or withdraw it.
+A step that it keeps offered is taken after the capture that follows the
+reset, as step 0.
+
 East ports
 ----------
 
@@ -125,9 +129,10 @@ The formatter must take literal words without waiting for a record:
 ``lit_ready`` must never depend on ``rec_valid`` or on records not yet taken.
 The literals of a long run leave thousands of cycles before the record that
 counts them (a 65,536-byte LZ4 block without
-matches sends 4,096 literal words before its only record). The formatter must
-therefore be able to hold a whole block of literals, 65,536 bytes, ahead of its
-record. ``rec_ready`` may wait for literals.
+matches sends all but its last literal words before its only record). The
+formatter must therefore be able to hold 4,097 literal words ahead of a record,
+because a 65,536-byte block can span that many words. ``rec_ready`` may wait
+for literals.
 
 South ports
 -----------
@@ -289,8 +294,8 @@ Requests that meet
      - ``apb_pslverr``, no change
    * - ENABLE cleared in the cycle a step is offered
      - the step is accepted if ``in_ready`` is high in that cycle and is
-       processed normally; ``in_ready`` falls within four ``clk`` cycles of the
-       APB write
+       processed normally. The last step that can be accepted is given in the
+       specification (Enable and configuration capture)
    * - transfer offered in the first cycle after a core reset ends
      - not taken: ``in_ready`` is low until the core has captured the
        configuration and restarted the window; ``rec_valid`` and

@@ -49,7 +49,8 @@ MIN_MATCH (4 to 16), the lane's threshold is
 All of *e*, *t* and the clipped ends are formed as 18-bit signed values, so
 that none of *e* - *M*, *E* - 5 and *E* - 12 can wrap. A lane is enabled when
 *L* is not 0, *O* is not 0, *p* < *E* and *p* <= *t*. An LZ4 block shorter
-than 13 bytes therefore has no enabled lane.
+than 12 bytes therefore has no enabled lane, and a 12-byte block can take only
+lane 0.
 
 The lanes of a step are resolved in order 0 to 15. Lane *i* is taken exactly
 when it is enabled and *C* <= *t*; *C* then becomes *e*. This is the same as
@@ -94,7 +95,9 @@ the records account for, in record order, and nothing else.
 
 The packer fills 16-byte words from byte 0 upward. A word leaves when it holds
 sixteen bytes, or as a partial word when its oldest byte has been held for
-four cycles, so that no literal misses the latency bound. ``lit_bytes`` gives
+four cycles, so that no literal misses the latency bound. A partial word that
+leaves by age also takes the bytes that arrive in that cycle, up to sixteen in
+all, and the rest start the next word. ``lit_bytes`` gives
 the number of valid bytes (1 to 16) and the unused bytes are zero. A word can
 hold the last literals of one block and the first of the next; the formatter
 splits the stream by the records' literal and trailing lengths.
@@ -164,7 +167,7 @@ sent are thereby accounted for, and the decoded block is the first max(*B*,
 *C*) bytes of the original. The capture clears the sticky bits first, then
 the cut sets STATUS.CUT, and the block is counted. The
 closing record is formed ahead of every step accepted under the new
-configuration.
+configuration. A cut's closing record is sent in a transfer of its own.
 
 Pipeline
 --------
@@ -223,7 +226,7 @@ Record groups
 ~~~~~~~~~~~~~
 
 A step forms *r* records (its taken lanes, plus a closing record when it is a
-block's last step and takes none, or a cut). Stage 7 sends them to the record
+block's last step and takes none). Stage 7 sends them to the record
 FIFO in *g* = max(1, ceil(*r* / SLOTS)) transfers, SLOTS records each except
 the last, in record order from slot 0. A transfer never holds records of two
 steps, and a step with no record sends no transfer. The count *g* is formed and
@@ -256,8 +259,8 @@ Throughput
 With the east port ready and no step that needs more than one record transfer,
 ``in_ready`` stays high in every cycle while the core is active, so the block
 takes 16 bytes per cycle. Each extra record transfer costs one cycle.
-``in_ready`` also falls when the free FIFO entries no longer cover the
-worst-case output of every step in flight.
+``in_ready`` also falls when a FIFO holds more than its credit threshold
+(section Credits).
 
 Memories
 --------
@@ -336,11 +339,13 @@ are empty, a new transfer is loaded straight into the east register
 Credits
 ~~~~~~~
 
-``in_ready`` is high only while each FIFO has enough free entries for the
-worst-case output of every step that can be in flight between the west port
-and the FIFO write: ceil(16 / SLOTS) record transfers and two literal words
-for each. The pipeline itself never waits on the east port, so steps in
-flight always drain.
+``in_ready`` is high only while the record FIFO holds at most
+128 - 16 ceil(16 / SLOTS) transfers (64 with SLOTS = 4, 32 with SLOTS = 3)
+and the literal FIFO at most 96 words. The free entries then hold the
+worst-case output of 16 steps (ceil(16 / SLOTS) record transfers and two
+literal words for each), which covers every step that can be in flight
+between the west port and the FIFO write. The pipeline itself never waits on
+the east port, so steps in flight always drain.
 
 Clocks
 ------
@@ -422,10 +427,11 @@ Enable and configuration capture
 --------------------------------
 
 The core accepts steps only while its synchronized ENABLE is high and its
-configuration has been captured. Clearing ENABLE lowers ``in_ready`` within
-four ``clk`` cycles of the APB write and keeps all state; the steps already
-accepted finish normally. When the core sees ENABLE high, is out of reset and
-has no step in flight, it captures FORMAT, MIN_MATCH and PROP_DELAY (the
+configuration has been captured. Clearing ENABLE keeps all state, and a step
+can be accepted up to the fourth ``clk`` edge after the ``apb_pclk`` edge that
+completes the write and never after it. The steps already accepted finish
+normally. When the core sees ENABLE high while ACTIVE is clear, is out of
+reset and has no step in flight, it captures FORMAT, MIN_MATCH and PROP_DELAY (the
 applied configuration) and sets ACTIVE. A capture after a core reset, or one
 that changes PROP_DELAY, restarts the window. A capture that changes any field
 while a block is open first cuts that block. ACTIVE falls when the core sees
