@@ -696,6 +696,7 @@ module elaenia_seq_tb;
   int worst_record = 0;
   int worst_literal = 0;
   int worst_bound = 0;
+  int east_stall = -1;
   int record_transfers = 0;
   int cut_records = 0;
   int literal_words = 0;
@@ -727,6 +728,7 @@ module elaenia_seq_tb;
       decoder.run();
     end
     check_rate();
+    if (!rec_ready || !lit_ready) east_stall = cycle;
     if (cycle == flush_at) flush_core();
     while (decoder.faults.size() > 0) fail(decoder.faults.pop_front());
   endfunction
@@ -832,8 +834,10 @@ module elaenia_seq_tb;
         int latency = cycle - model.accept_cycle[slot];
         int low = 9 + t.index;
         int high = low + model.extra_before[slot];
-        if (latency > worst_record) worst_record = latency;
-        if (model.extra_total[slot] == 0 && latency > worst_bound) worst_bound = latency;
+        if (model.accept_cycle[slot] > east_stall) begin
+          if (latency > worst_record) worst_record = latency;
+          if (model.extra_total[slot] == 0 && latency > worst_bound) worst_bound = latency;
+        end
         if (latency < low || latency > high) begin
           fail($sformatf("record transfer %0d of step %0d left %0d cycles after acceptance, expected %0d to %0d",
                          t.index, t.step, latency, low, high));
@@ -893,8 +897,10 @@ module elaenia_seq_tb;
           int slot = model.literals[i].step % STEP_RING;
           int latency = cycle - model.accept_cycle[slot];
           int high = 14 + model.extra_total[slot];
-          if (latency > worst_literal) worst_literal = latency;
-          if (model.extra_total[slot] == 0 && latency > worst_bound) worst_bound = latency;
+          if (model.accept_cycle[slot] > east_stall) begin
+            if (latency > worst_literal) worst_literal = latency;
+            if (model.extra_total[slot] == 0 && latency > worst_bound) worst_bound = latency;
+          end
           if (latency < 10 || latency > high) begin
             fail($sformatf("literal byte of step %0d left %0d cycles after acceptance, expected 10 to %0d",
                            model.literals[i].step, latency, high));
@@ -1718,12 +1724,31 @@ module elaenia_seq_tb;
       wait_drain();
     endtask
 
+    // Snappy blocks of 144 to 400 bytes with every match trimmed to MIN_MATCH by the one before:
+    // sixteen in a step and none or one in each of the next three, or five and three in turn
+    task trimmed_phase();
+      int pattern[$];
+      configure(1, 4, 16);
+      for (int b = 0; b < 16; b++) begin
+        int steps = 1 + urand(17);
+        pattern.delete();
+        for (int k = 0; k < steps; k++) begin
+          if (b % 2 == 0) pattern.push_back(k % 4 == 0 ? 16 : urand(2));
+          else pattern.push_back(k % 2 == 0 ? 5 : 3);
+        end
+        dense_block(pattern);
+      end
+      plan_flush();
+      wait_drain();
+    endtask
+
     task test_dense();
       latency_records = 1;
       latency_literals = 1;
       rate_on = 1;
       dense_phase(1);
       dense_phase(0);
+      trimmed_phase();
       check_counters("dense");
       check_status("dense");
       $display("INFO dense: %0d heavy steps, at most %0d record transfers in one step", heavy_steps, max_groups);
@@ -2335,10 +2360,13 @@ module elaenia_seq_tb;
       if (model.open) fail("a block is still open at the end");
       $display("INFO %0d steps, %0d record transfers, %0d literal words, %0d blocks (%0d bytes) decoded",
                accepted, record_transfers, literal_words, decoder.blocks_done, decoder.bytes_done);
-      $display("INFO worst latency: records %0d, literals %0d cycles; %0d heavy steps, %0d cut records, %0d steps with protocol errors",
+      $display("INFO worst latency without back-pressure: records %0d, literals %0d cycles; %0d heavy steps, %0d cut records, %0d steps with protocol errors",
                worst_record, worst_literal, heavy_steps, cut_records, model.count[CN_PROTOCOL_ERRORS]);
-      // latency of the steps under the bound's condition
-      if (worst_bound > 0) $display("FIGURE latency_cycles %0d", worst_bound);
+      if (worst_record > 0 || worst_literal > 0) begin
+        $display("FIGURE latency_cycles %0d", worst_record > worst_literal ? worst_record : worst_literal);
+      end
+      // steps with no heavy step among themselves and the nine before
+      if (worst_bound > 0) $display("FIGURE latency_bound_cycles %0d", worst_bound);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);
     endtask
