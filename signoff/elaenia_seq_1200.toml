@@ -79,9 +79,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
 
-# the specification's latency bound, over the workload's steps that meet its condition
+# the requirement's 14 cycles for every step without back-pressure, worst over all runs
 [[goal]]
-figure = "bench_latency_cycles"
+figure = "bench_max_latency_cycles"
 max = 14
 
 [[allow]]
