@@ -35,10 +35,11 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
      - SLOTS = 4, a step taking all sixteen lanes needed four stage-7 cycles
        and left at cycle 14 against a nominal 11, and two in a row gave 17.
      - serious
-     - Nominal latency of 9 cycles for records and 10 for literals, the bound
-       stated with its condition and the exact added delay (specification,
+     - Nominal latency of 9 cycles for records and 10 for literals, and the
+       added delay stated as the design's bound. The required 14 cycles for
+       every step is not met: 39 in the ``capture`` run (specification,
        Latency).
-     - ``dense`` and the latency check on every step of every run
+     - ``dense``, ``capture`` and the latency check on every step of every run
    * - 3
      - LZ4, a 10-byte block with lane 1 proposing offset 1, length 9: *E* - 12
        wrapped in 17 bits and a match 9 bytes before the end was taken. With

@@ -238,17 +238,24 @@ The latency of a step is counted in cycles from the rising edge that accepts it
 on the west port to the rising edge at which the east port could first take its
 last record or its last literal byte (``rec_valid`` or ``lit_valid`` high with
 that item on the port). Without back-pressure (``rec_ready`` and ``lit_ready``
-high since the step was accepted):
+high since the step was accepted, and both FIFOs empty at its acceptance):
 
 * a record leaves 9 cycles after its step's acceptance, plus *g* - 1 for the
   later transfers of a heavy step,
 * a literal byte leaves 10 to 14 cycles after its step's acceptance (10 when
   its word fills at once, up to 14 through the four-cycle age flush).
 
-The bound is 14 cycles for every step when neither the step nor any of the
-nine steps accepted before it needs more than one record transfer (*g* = 1).
-Otherwise a step's latency can exceed 14 by at most the sum of *g* - 1 over
-itself and those nine steps.
+The design bounds a step's latency at 14 cycles when neither the step nor any
+of the nine steps accepted before it needs more than one record transfer
+(*g* = 1). Otherwise the design's bound is 14 plus the sum of *g* - 1 over the
+step and those nine steps.
+
+The requirement of at most 14 cycles for every step without back-pressure is
+not met by heavy steps and the steps behind them. Over every step of the
+testbench's runs, the worst latency is 39 cycles, for the fourth record
+transfer of a step in the ``capture`` run that, like each of the nine steps
+before it, needs four transfers (SLOTS = 4). The worst literal byte leaves
+after 18 cycles in the same run, and the ``workload`` run reaches 15 cycles.
 
 Throughput
 ~~~~~~~~~~

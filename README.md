@@ -56,7 +56,7 @@ Power and IR figures rest on the macros' typical views and are estimates.
 | target | limit | frozen | ECO, updated kit | 1.2 GHz grade, updated kit |
 |---|---|---|---|---|
 | throughput (workload) | 15.5 bytes per cycle or more; grade also 18.6 GB/s | 15.96 | 15.96 | 15.96, 19.15 GB/s |
-| latency | 14 cycles (with the specification's condition) | 14 | 14 | 14 |
+| latency | 14 cycles for every step without back-pressure | not met: 39 (bench, `capture` run, heavy steps) | not met: 39 (same RTL) | not met: 39 (same RTL) |
 | size | about 50,000 cells | 50,234 cells, 12,414 flops (SLOTS = 4) | same netlist | 53,274 cells from synthesis, 53,116 at sign-off, 12,414 flops |
 | outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | unchanged | same as release 1.2 |
 | starting utilization | 53% (grade: within one point, same core) | 53.20% | | 53.99% (6,769.6 um2 in synthesis) |
