@@ -7,6 +7,11 @@ package elaenia_seq_tb_pkg;
   localparam int RING = 1 << 18;
   localparam int STEP_RING = 4096;
 
+  // Cycles that the step behind an LZ4 block's last step can wait at the intake while the steps
+  // in flight leave stage 7 and a held configuration is applied. Eight cover the stages, one the
+  // capture and one the window restart.
+  localparam int APPLY_HOLD = 10;
+
   localparam int ST_IDLE = 0;
   localparam int ST_CORE_RESET = 1;
   localparam int ST_ACTIVE = 2;
@@ -65,6 +70,7 @@ package elaenia_seq_tb_pkg;
     int decoded_length;
     bit restart;
     bit closed;
+    bit lz4;
   } block_t;
 
   function automatic string show_record(record_t r);
@@ -86,6 +92,13 @@ package elaenia_seq_tb_pkg;
     int block_bytes;
     int block_steps;
     int coverage;
+
+    // configuration captured while an LZ4 block is open, applied after its last step
+    bit pending;
+    bit pending_snappy;
+    int pending_min;
+    int pending_delay;
+    bit applied;
 
     // predicted east streams and block contents
     transfer_t transfers[$];
@@ -124,6 +137,8 @@ package elaenia_seq_tb_pkg;
       block_bytes = 0;
       block_steps = 0;
       coverage = 0;
+      pending = 0;
+      applied = 0;
       transfers.delete();
       literals.delete();
       blocks.delete();
@@ -137,12 +152,31 @@ package elaenia_seq_tb_pkg;
     function void capture(bit new_snappy, int new_min, int new_delay, bit after_reset);
       bit changed = after_reset || new_snappy != snappy || new_min != min_match || new_delay != delay;
       sticky = 0;
+      pending = 0;
+      if (open && changed && !snappy) begin
+        pending = 1;
+        pending_snappy = new_snappy;
+        pending_min = new_min;
+        pending_delay = new_delay;
+        return;
+      end
       if (open && changed) cut();
       if (after_reset || new_delay != delay) step_count = 0;
       if (changed) history_restart = 1;
       snappy = new_snappy;
       min_match = new_min;
       delay = new_delay;
+    endfunction
+
+    // the held capture takes effect behind the block's last step, with no cut and no sticky clear
+    function void apply_pending();
+      if (pending_delay != delay) step_count = 0;
+      history_restart = 1;
+      snappy = pending_snappy;
+      min_match = pending_min;
+      delay = pending_delay;
+      pending = 0;
+      applied = 1;
     endfunction
 
     function void open_block(int bytes);
@@ -152,6 +186,7 @@ package elaenia_seq_tb_pkg;
       b.decoded_length = 0;
       b.restart = history_restart;
       b.closed = 0;
+      b.lz4 = !snappy;
       blocks.push_back(b);
       history_restart = 0;
       open = 1;
@@ -256,10 +291,12 @@ package elaenia_seq_tb_pkg;
       count[CN_STEPS]++;
       if (error) count[CN_PROTOCOL_ERRORS]++;
       emit(r, id);
+      applied = 0;
+      if (pending && !open) apply_pending();
 
       groups = r.size() == 0 ? 1 : (r.size() + SLOTS - 1) / SLOTS;
       for (int k = 1; k <= 9; k++) earlier += group_ring[(id - k) & 15] - 1;
-      group_ring[id & 15] = groups;
+      group_ring[id & 15] = applied ? groups + APPLY_HOLD : groups;
       accept_cycle[id % STEP_RING] = cycle;
       extra_before[id % STEP_RING] = earlier;
       extra_total[id % STEP_RING] = earlier + groups - 1;
@@ -355,6 +392,9 @@ package elaenia_seq_tb_pkg;
     bit open_block;
     int blocks_done;
     longint bytes_done;
+    int last_length;
+    int match_start;
+    int match_end;
     string faults[$];
 
     function new(seq_reference source);
@@ -396,9 +436,15 @@ package elaenia_seq_tb_pkg;
           if (model.blocks[0].restart) position = 0;
           base = position;
           open_block = 1;
+          match_start = -1;
+          match_end = -1;
         end
 
         repeat (r.literal_length) put(literals.pop_front());
+        if (r.match_length > 0) begin
+          match_start = position - base;
+          match_end = match_start + r.match_length;
+        end
         if (r.match_length > 0 && (r.offset == 0 || r.offset > position)) begin
           faults.push_back($sformatf("decoder: record %s reaches before the history (%0d bytes)",
                                      show_record(r), position));
@@ -418,6 +464,12 @@ package elaenia_seq_tb_pkg;
       block_t b = model.blocks.pop_front();
       int length = position - base;
       if (!b.closed) faults.push_back("decoder: block ended before the reference closed it");
+
+      // LZ4 end rules: five literals at the end, and no match starting in the last twelve bytes
+      if (b.lz4 && match_start >= 0 && (length - match_end < 5 || length - match_start < 12)) begin
+        faults.push_back($sformatf("decoder: LZ4 block %0d of %0d bytes has its last match at [%0d, %0d)",
+                                   blocks_done, length, match_start, match_end));
+      end
       if (length != b.decoded_length) begin
         faults.push_back($sformatf("decoder: block %0d decodes to %0d bytes, expected %0d", blocks_done, length,
                                    b.decoded_length));
@@ -434,6 +486,7 @@ package elaenia_seq_tb_pkg;
       open_block = 0;
       blocks_done++;
       bytes_done += length;
+      last_length = length;
     endfunction
 
   endclass
@@ -780,6 +833,11 @@ module elaenia_seq_tb;
     x.offset = in_prop_offset;
     x.length = in_prop_length;
     model.process(x, cycle, id, groups);
+    // the intake holds the next step until the held configuration is applied
+    if (model.applied) begin
+      rate_budget += APPLY_HOLD;
+      rate_deadline = cycle + 12 + rate_budget;
+    end
     if (groups > 1) begin
       rate_budget += groups - 1;
       rate_deadline = cycle + 12 + rate_budget;
@@ -813,6 +871,7 @@ module elaenia_seq_tb;
     if (model.transfers.size() == 0) begin
       fail($sformatf("unexpected record transfer:%s", show_slots(rec_slot_valid, rec_literal_length,
                      rec_match_length, rec_offset, rec_block_end, rec_trailing_length)));
+      if (rec_ready) take_records();
       return;
     end
 
@@ -850,17 +909,22 @@ module elaenia_seq_tb;
       rec_shown = 0;
       record_transfers++;
       if (t.step < 0) cut_records++;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (rec_slot_valid[s]) begin
-          record_t r;
-          r.literal_length = int'(rec_literal_length[17*s +: 17]);
-          r.match_length = int'(rec_match_length[16*s +: 16]);
-          r.offset = int'(rec_offset[16*s +: 16]);
-          r.block_end = rec_block_end[s];
-          r.trailing_length = int'(rec_trailing_length[4*s +: 4]);
-          decoder.records.push_back(r);
-          format_need += r.literal_length + (r.block_end ? r.trailing_length : 0);
-        end
+      take_records();
+    end
+  endfunction
+
+  // the records of a transfer taken at the east port go to the decoder, expected or not
+  function automatic void take_records();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rec_slot_valid[s]) begin
+        record_t r;
+        r.literal_length = int'(rec_literal_length[17*s +: 17]);
+        r.match_length = int'(rec_match_length[16*s +: 16]);
+        r.offset = int'(rec_offset[16*s +: 16]);
+        r.block_end = rec_block_end[s];
+        r.trailing_length = int'(rec_trailing_length[4*s +: 4]);
+        decoder.records.push_back(r);
+        format_need += r.literal_length + (r.block_end ? r.trailing_length : 0);
       end
     end
   endfunction
@@ -1210,8 +1274,10 @@ module elaenia_seq_tb;
     task enable_core(input bit snappy);
       bit restart = core_fresh || shadow_delay != model.delay;
       bit changed = restart || snappy != model.snappy || shadow_min != model.min_match;
+      bit defer = !core_fresh && changed && model.open && !model.snappy;
       model.capture(snappy, shadow_min, shadow_delay, core_fresh);
-      if (restart) plan_restart(shadow_delay);
+      if (defer) plan_defer(shadow_delay);
+      else if (restart) plan_restart(shadow_delay);
       else if (changed) plan_drop();
       if (changed) stream_restart();
       core_fresh = 0;
@@ -1234,6 +1300,17 @@ module elaenia_seq_tb;
       plan_delay = delay;
       plan_next = 0;
       plan_sent = 0;
+    endfunction
+
+    // An open LZ4 block keeps its proposals. With a new PROP_DELAY its steps go out first and
+    // the steps behind them are numbered from 0.
+    function void plan_defer(int delay);
+      int last = plan_sent - 1;
+      foreach (plan_prop[k]) if (k > last) last = k;
+      if (delay == plan_delay) return;
+      if (plan_sent > last + 1) fail("steps behind the open block were sent before its PROP_DELAY change");
+      plan_send(last + 1);
+      plan_restart(delay);
     endfunction
 
     function void plan_drop();
@@ -1958,8 +2035,9 @@ module elaenia_seq_tb;
       reg_expect(REG_CTRL, 2);
       reg_write(REG_CTRL, 0);
 
-      // the core leaves reset and answers the snapshot request
+      // the core leaves reset, and the snapshot requested meanwhile has been answered with zeros
       core_release();
+      wait_status(ST_CORE_RESET, 0);
       wait_status(ST_BUSY, 0);
       reg_expect(REG_STATUS, 0, 32'h0000_3F0E);
       read_counters(first);
@@ -2049,7 +2127,34 @@ module elaenia_seq_tb;
       rate_on = 1;
       latency_records = 1;
 
-      // PROP_DELAY change with a block open, giving a cut and then lead-in
+      // LZ4 block of 400 bytes whose first step takes one match, [8, 48), and then waits for a
+      // MIN_MATCH change. The block goes on to its end under MIN_MATCH 4.
+      begin
+        int first = plan_next;
+        int done = decoder.blocks_done;
+        make_periodic(400, 8, 0);
+        gen_offset[8] = 8;
+        gen_length[8] = 40;
+        plan_block(400);
+        plan_send(first + plan_delay + 1);
+        wait_sent();
+        wait_drain();
+        disable_core();
+        reg_write(REG_MIN_MATCH, 5);
+        enable_core(0);
+        plan_flush();
+        wait_drain();
+        if (decoder.blocks_done != done + 1 || decoder.last_length != 400) begin
+          fail($sformatf("LZ4 block held over a MIN_MATCH change: %0d blocks decoded, the last of %0d bytes, expected one of 400",
+                         decoder.blocks_done - done, decoder.last_length));
+        end
+        check_status("MIN_MATCH change in an LZ4 block");
+        random_blocks(4, 0);
+        plan_flush();
+        wait_drain();
+      end
+
+      // PROP_DELAY change with an LZ4 block open, which runs to its end before the lead-in
       open_block_then(900, 20);
       disable_core();
       reg_write(REG_PROP_DELAY, 48);
@@ -2059,8 +2164,8 @@ module elaenia_seq_tb;
       plan_flush();
       wait_drain();
 
-      // FORMAT change with a block open, in one CTRL write
-      open_block_then(700, 13, 1);
+      // FORMAT change with an LZ4 block open, in one CTRL write
+      open_block_then(700, 13);
       disable_core();
       plan_flush();
       enable_core(1);
@@ -2070,7 +2175,7 @@ module elaenia_seq_tb;
       plan_flush();
       wait_drain();
 
-      // MIN_MATCH change with a block open
+      // MIN_MATCH change with a Snappy block open, giving a cut
       open_block_then(500, 7, 1);
       disable_core();
       reg_write(REG_MIN_MATCH, 12);
@@ -2204,8 +2309,9 @@ module elaenia_seq_tb;
       check_counters("errors");
     endtask
 
-    // a block left open after steps that each take all sixteen lanes, so four record transfers a step
-    function void heavy_block(input int steps, input int stride);
+    // a block whose first steps each take all sixteen lanes, so four record transfers a step. It
+    // is left open after them unless it is to be sent whole
+    function void heavy_block(input int steps, input int stride, input bit whole = 0);
       int size = 16 * stride * steps + 128;
       int reach_end = 16;
       make_periodic(size, 4, 0);
@@ -2217,7 +2323,7 @@ module elaenia_seq_tb;
         end
         reach_end += LANES * stride;
       end
-      plan_block(size, 0, steps);
+      plan_block(size, 0, whole ? -1 : steps);
     endfunction
 
     // a write repeated back to back for as long as it is refused
@@ -2245,6 +2351,7 @@ module elaenia_seq_tb;
       bit error;
       int left;
       bit restart = delay != model.delay;
+      bit defer = model.open && !model.snappy && (restart || snappy != model.snappy || min_match != model.min_match);
       rate_armed = 0;
       rate_pending = 0;
       apb_setup(1, REG_CTRL, {30'd0, shadow_ctrl[1], 1'b0});
@@ -2268,7 +2375,9 @@ module elaenia_seq_tb;
       pending = model.transfers.size();
       left = drive_q.size() + offering;
       model.capture(snappy, min_match, delay, 0);
-      if (restart) begin
+      if (defer) begin
+        plan_defer(delay);
+      end else if (restart) begin
         plan_restart(delay);
         plan_next = left;
         plan_sent = left;
@@ -2297,7 +2406,7 @@ module elaenia_seq_tb;
       int start = cycle;
       int taken;
       int pending;
-      heavy_block(steps, model.min_match);
+      heavy_block(steps, model.min_match, !model.snappy);
       plan_send(first + plan_delay + steps);
       while (drive_q.size() > 4 && cycle - start < 2000) tick();
       taken = accepted;
