@@ -122,6 +122,7 @@ class Sequencer:
         self.block_bytes = 0
         self.base = 0
         self.coverage = 0
+        self.pending = None
 
         # drop the partial block, as the formatter does
         del self.records[self.closed_records:]
@@ -138,20 +139,30 @@ class Sequencer:
     # configuration capture
 
     def capture(self, fmt, min_match, prop_delay):
-        """Apply a configuration; returns the cut's result when a block was open."""
+        """Apply a configuration; returns the cut's result when a Snappy block was open.
+
+        A change that meets an open LZ4 block is held until the block's last step.
+        """
         self._check(fmt, min_match, prop_delay)
         self.status.clear()
+        self.pending = None
         changed = (fmt, min_match, prop_delay) != (self.fmt, self.min_match, self.prop_delay)
+        if changed and self.block_open and self.fmt == LZ4:
+            self.pending = (fmt, min_match, prop_delay)
+            return None
         result = None
         if changed and self.block_open:
             result = self._cut()
+        self._apply(fmt, min_match, prop_delay)
+        return result
+
+    def _apply(self, fmt, min_match, prop_delay):
         restart = prop_delay != self.prop_delay
         self.fmt = fmt
         self.min_match = min_match
         self.prop_delay = prop_delay
         if restart:
             self._restart()
-        return result
 
     def _cut(self):
         record = Record(max(0, self.base - self.coverage), 0, 0, True, 0)
@@ -203,6 +214,11 @@ class Sequencer:
             self._count("PROTOCOL_ERRORS", 1)
             self.status |= errors
         self._emit(records, literals)
+
+        # the held capture takes effect behind the block's last step, without clearing STATUS
+        if self.pending and not self.block_open:
+            self._apply(*self.pending)
+            self.pending = None
         return StepResult(records, literals, frozenset(errors),
                           group_count(len(records), self.slots))
 

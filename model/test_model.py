@@ -419,9 +419,9 @@ def cut_setup(fmt=LZ4):
     return data, sequencer
 
 
-@pytest.mark.parametrize("change", [(SNAPPY, 4, 16), (LZ4, 5, 16), (LZ4, 4, 17)])
+@pytest.mark.parametrize("change", [(LZ4, 4, 16), (SNAPPY, 5, 16), (SNAPPY, 4, 17)])
 def test_cut_on_configuration_change(change):
-    data, sequencer = cut_setup()
+    data, sequencer = cut_setup(SNAPPY)
     blocks_before = sequencer.counters["BLOCKS"]
     coverage = sequencer.coverage
     result = sequencer.capture(*change)
@@ -437,11 +437,58 @@ def test_cut_on_configuration_change(change):
 def test_cut_with_coverage_ahead_of_base():
     data = b"ab" * 128
     steps = [proposal_step(data, 0, True, 256, {2: (2, 200)}), proposal_step(data, 16)]
-    sequencer = Sequencer(LZ4, 4, 16)
+    sequencer = Sequencer(SNAPPY, 4, 16)
     run_block(sequencer, steps)
     assert sequencer.base == 32 and sequencer.coverage == 202
-    assert sequencer.capture(SNAPPY, 4, 16).records == [Record(0, 0, 0, True, 0)]
+    assert sequencer.capture(LZ4, 4, 16).records == [Record(0, 0, 0, True, 0)]
     assert decode(sequencer.records, sequencer.literals) == [data[:202]]
+
+
+def lz4_block_with_one_match(delay):
+    """Lead-in and the first step of a 400-byte LZ4 block whose one match is [8, 48)."""
+    data = b"abcdefgh" * 50
+    steps = [proposal_step(data, 16 * k, k == 0, 400, {8: (8, 40)} if k == 0 else None)
+             for k in range(25)]
+    transfers = [Transfer(raw) for _, raw in steps[:delay]]
+    transfers += [replace(step, raw=steps[k + delay][1] if k + delay < 25 else bytes(LANES))
+                  for k, (step, _) in enumerate(steps)]
+    sequencer = Sequencer(LZ4, 4, delay)
+    feed(sequencer, transfers[:delay + 1])
+    assert sequencer.records == [Record(8, 40, 8)]
+    return data, sequencer, transfers[delay + 1:]
+
+
+@pytest.mark.parametrize("change", [(LZ4, 5, 16), (SNAPPY, 4, 16), (LZ4, 4, 40)])
+def test_lz4_block_keeps_its_configuration_to_its_end(change):
+    data, sequencer, rest = lz4_block_with_one_match(16)
+    sequencer.status.add("ZERO_OFFSET")
+    assert sequencer.capture(*change) is None
+    assert sequencer.block_open and not sequencer.status
+    assert (sequencer.fmt, sequencer.min_match, sequencer.prop_delay) == (LZ4, 4, 16)
+    feed(sequencer, rest[:-1])
+    assert sequencer.block_open and sequencer.min_match == 4
+    result = sequencer.step(rest[-1])
+    assert result.records == [Record(352, 0, 0, True, 0)] and not sequencer.status
+    assert (sequencer.fmt, sequencer.min_match, sequencer.prop_delay) == change
+    assert sequencer.counters["BLOCKS"] == 1
+    assert decode(sequencer.records, sequencer.literals) == [data]
+    assert sequencer.lead_in() == (change[2] != 16)
+
+
+def test_lz4_change_replaced_before_the_block_ends():
+    data, sequencer, rest = lz4_block_with_one_match(16)
+    assert sequencer.capture(LZ4, 5, 16) is None
+    assert sequencer.capture(LZ4, 4, 16) is None
+    feed(sequencer, rest)
+    assert (sequencer.min_match, sequencer.pending) == (4, None)
+    assert decode(sequencer.records, sequencer.literals) == [data]
+
+
+def test_core_reset_drops_a_held_change():
+    _, sequencer, _ = lz4_block_with_one_match(16)
+    sequencer.capture(SNAPPY, 8, 32)
+    sequencer.reset()
+    assert sequencer.pending is None and sequencer.fmt == LZ4
 
 
 def test_capture_without_change_resumes():
