@@ -60,7 +60,8 @@
       "+test=apb_reset",
       "+test=config",
       "+test=errors",
-      "+test=capture +apb_period_ns=1"
+      "+test=capture +apb_period_ns=1",
+      "+test=reset_pair"
     ]
   },
   "spec": "doc/specification.rst",

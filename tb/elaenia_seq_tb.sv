@@ -547,9 +547,38 @@ module elaenia_seq_tb;
   wire apb_pready;
   wire apb_pslverr;
 
+  // reset pair: rst_n low for 1.5 clk cycles from a chosen phase after a clk edge, and
+  // apb_presetn low for a chosen time from a chosen distance after rst_n falls
+  bit pair_request = 0;
+  real pair_phase = 0.3;
+  realtime pair_distance = 0.0;
+  realtime pair_apb_low = 25.0;
+  logic pair_rst_n = 1'b1;
+  logic pair_apb_presetn = 1'b1;
+
+  always @(posedge clk) begin
+    if (pair_request) begin
+      pair_request = 0;
+      fork
+        begin
+          #(pair_phase * period);
+          pair_rst_n = 1'b0;
+          #(1.5 * period);
+          pair_rst_n = 1'b1;
+        end
+        begin
+          #(pair_phase * period + pair_distance);
+          pair_apb_presetn = 1'b0;
+          #(pair_apb_low);
+          pair_apb_presetn = 1'b1;
+        end
+      join
+    end
+  end
+
   elaenia_seq dut (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n & pair_rst_n),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
     .in_raw             (in_raw),
@@ -571,7 +600,7 @@ module elaenia_seq_tb;
     .lit_data           (lit_data),
     .lit_bytes          (lit_bytes),
     .apb_pclk           (apb_pclk),
-    .apb_presetn        (apb_presetn),
+    .apb_presetn        (apb_presetn & pair_apb_presetn),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -1982,6 +2011,89 @@ module elaenia_seq_tb;
       wait_drain();
     endtask
 
+    // A core reset of 1.5 clk cycles and an APB reset 0 to 23 clk cycles after it, with traffic
+    // running and a snapshot answered before. The access whose setup phase falls in the APB reset
+    // is a SNAPSHOT write or a STATUS read. SNAPSHOT_BUSY may read set only while a snapshot is
+    // pending, and the counters read true values once CORE_RESET has cleared.
+    task reset_pair(input int distance, input bit late_phase, input bit write_snapshot);
+      int fell;
+      int rose;
+      bit pending = 0;
+      logic [31:0] data;
+      bit error;
+
+      random_blocks(6, 5);
+      plan_flush();
+      tick(100);
+      reg_write(REG_SNAPSHOT, rand32());
+      wait_status(ST_BUSY, 0);
+
+      tick();
+      pair_phase = late_phase ? 0.7 : 0.3;
+      pair_distance = distance * period;
+      pair_apb_low = (late_phase ? 27.0 : 22.0) * period;
+      pair_request = 1;
+      fell = cycle + 1;
+      rose = fell + (late_phase ? 2 : 1);
+      rate_armed = 0;
+      rate_pending = 0;
+      ignore_lo = fell + 1;
+      ignore_hi = fell + 3;
+      flush_at = fell + 3;
+      hold_lo = fell + 4;
+      hold_hi = rose + 3;
+      stall_from = rose + 3;
+      quiet_from = fell + distance + 45;
+      tick(5);
+      core_up = 1;
+      core_fresh = 1;
+
+      // the access set up while the APB reset is still in effect
+      while (pair_apb_presetn) @(posedge apb_pclk);
+      while (!pair_apb_presetn) @(posedge apb_pclk);
+      #(apb_period * 0.26);
+      shadow_ctrl = 2'b00;
+      shadow_min = 4;
+      shadow_delay = 16;
+      apb_released = 1;
+      if (write_snapshot) begin
+        apb_access(1, REG_SNAPSHOT, rand32(), data, error);
+        if (error) fail($sformatf("SNAPSHOT write refused after a reset pair %0d cycles apart", distance));
+        pending = 1;
+      end else begin
+        apb_access(0, REG_STATUS, 0, data, error);
+        if (error || data[ST_BUSY]) begin
+          fail($sformatf("STATUS %08h (pslverr %0d) after a reset pair %0d cycles apart, with no snapshot pending",
+                         data, error, distance));
+        end
+      end
+
+      for (int i = 0; i < 40; i++) begin
+        reg_read(REG_STATUS, data);
+        if (data[ST_BUSY] && !pending) fail($sformatf("STATUS %08h with no snapshot pending", data));
+        if (!data[ST_BUSY]) pending = 0;
+        if (!data[ST_CORE_RESET] && !pending) break;
+      end
+      if (data[ST_CORE_RESET] || pending) fail($sformatf("STATUS %08h long after a reset pair", data));
+
+      reg_write(REG_MIN_MATCH, 4 + urand(5));
+      reg_write(REG_PROP_DELAY, 17 + urand(48));
+      enable_core(urand(2));
+      random_blocks(3, 0);
+      plan_flush();
+      wait_drain();
+      check_counters($sformatf("reset pair %0d cycles apart", distance));
+      check_status($sformatf("reset pair %0d cycles apart", distance));
+    endtask
+
+    task test_reset_pair();
+      latency_records = 1;
+      latency_literals = 1;
+      rate_on = 1;
+      configure(1, 6, 40);
+      for (int distance = 0; distance < 24; distance++) reset_pair(distance, distance % 4 >= 2, distance % 2 == 0);
+    endtask
+
     task test_config();
       longint first[7];
       longint again[7];
@@ -2460,6 +2572,7 @@ module elaenia_seq_tb;
         "config": test_config();
         "errors": test_errors();
         "capture": test_capture();
+        "reset_pair": test_reset_pair();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
