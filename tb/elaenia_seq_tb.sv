@@ -576,6 +576,37 @@ module elaenia_seq_tb;
     end
   end
 
+  // late core release: with rst_n held low by the pair, apb_presetn falls just after an
+  // apb_pclk falling edge and rst_n rises a chosen time later
+  bit pair_hold_request = 0;
+  bit late_request = 0;
+  realtime late_rise = 22.6;
+  int posedge_cycle = 0;
+
+  always @(posedge clk) begin
+    posedge_cycle = cycle;
+    if (pair_hold_request) begin
+      pair_hold_request = 0;
+      #(0.25 * period);
+      pair_rst_n = 1'b0;
+    end
+  end
+
+  always @(negedge apb_pclk) begin
+    if (late_request) begin
+      late_request = 0;
+      #0.01;
+      pair_apb_presetn = 1'b0;
+      #(late_rise - 0.01);
+      pair_rst_n = 1'b1;
+      hold_hi = posedge_cycle + 3;
+      stall_from = posedge_cycle + 3;
+      core_up = 1;
+      #(pair_apb_low - late_rise);
+      pair_apb_presetn = 1'b1;
+    end
+  end
+
   elaenia_seq dut (
     .clk                (clk),
     .rst_n              (rst_n & pair_rst_n),
@@ -2086,12 +2117,65 @@ module elaenia_seq_tb;
       check_status($sformatf("reset pair %0d cycles apart", distance));
     endtask
 
+    // Both resets, then MIN_MATCH 8, PROP_DELAY 100 and ENABLE written while the core is held in
+    // reset with a step offered. The APB reset and the core's release come within a few ns of each
+    // other, so the core leaves reset while its synchronized ENABLE is still high. It may capture
+    // the written words or nothing, and the stream must start without lead-in errors.
+    task late_release(input realtime rise);
+      int fell;
+      wait_drain();
+      disable_core();
+      tick();
+      pair_hold_request = 1;
+      fell = cycle + 1;
+      rate_armed = 0;
+      rate_pending = 0;
+      ignore_lo = fell + 1;
+      ignore_hi = fell + 3;
+      flush_at = fell + 3;
+      hold_lo = fell + 4;
+      hold_hi = 1 << 30;
+      tick(8);
+
+      reg_write(REG_MIN_MATCH, 8);
+      reg_write(REG_PROP_DELAY, 100);
+      reg_write(REG_CTRL, 1);
+      model.capture(0, 8, 100, 1);
+      core_fresh = 0;
+      plan_restart(100);
+      stream_restart();
+      random_blocks(2, 0);
+      plan_flush();
+      tick(20);
+
+      late_rise = rise;
+      pair_apb_low = 25.0;
+      late_request = 1;
+      @(negedge apb_pclk);
+      quiet_from = cycle + 32;
+      while (pair_apb_presetn) @(posedge apb_pclk);
+      while (!pair_apb_presetn) @(posedge apb_pclk);
+      #(apb_period * 0.26);
+      shadow_ctrl = 2'b00;
+      shadow_min = 4;
+      shadow_delay = 16;
+      apb_released = 1;
+      reg_write(REG_MIN_MATCH, 8);
+      reg_write(REG_PROP_DELAY, 100);
+      enable_core(0);
+      wait_drain();
+      check_status($sformatf("core released %0.1f ns after the APB reset", rise));
+      check_counters($sformatf("core released %0.1f ns after the APB reset", rise));
+    endtask
+
     task test_reset_pair();
+      realtime late_rises[] = '{21.5, 22.2, 22.4, 22.6, 22.8, 23.0, 23.6, 24.5};
       latency_records = 1;
       latency_literals = 1;
       rate_on = 1;
       configure(1, 6, 40);
       for (int distance = 0; distance < 24; distance++) reset_pair(distance, distance % 4 >= 2, distance % 2 == 0);
+      foreach (late_rises[i]) late_release(late_rises[i]);
     endtask
 
     task test_config();
