@@ -7,6 +7,11 @@ package elaenia_seq_tb_pkg;
   localparam int RING = 1 << 18;
   localparam int STEP_RING = 4096;
 
+  // Cycles that the step behind an LZ4 block's last step can wait at the intake while the steps
+  // in flight leave stage 7 and a held configuration is applied. Eight cover the stages, one the
+  // capture and one the window restart.
+  localparam int APPLY_HOLD = 10;
+
   localparam int ST_IDLE = 0;
   localparam int ST_CORE_RESET = 1;
   localparam int ST_ACTIVE = 2;
@@ -65,6 +70,7 @@ package elaenia_seq_tb_pkg;
     int decoded_length;
     bit restart;
     bit closed;
+    bit lz4;
   } block_t;
 
   function automatic string show_record(record_t r);
@@ -86,6 +92,13 @@ package elaenia_seq_tb_pkg;
     int block_bytes;
     int block_steps;
     int coverage;
+
+    // configuration captured while an LZ4 block is open, applied after its last step
+    bit pending;
+    bit pending_snappy;
+    int pending_min;
+    int pending_delay;
+    bit applied;
 
     // predicted east streams and block contents
     transfer_t transfers[$];
@@ -124,6 +137,8 @@ package elaenia_seq_tb_pkg;
       block_bytes = 0;
       block_steps = 0;
       coverage = 0;
+      pending = 0;
+      applied = 0;
       transfers.delete();
       literals.delete();
       blocks.delete();
@@ -137,12 +152,31 @@ package elaenia_seq_tb_pkg;
     function void capture(bit new_snappy, int new_min, int new_delay, bit after_reset);
       bit changed = after_reset || new_snappy != snappy || new_min != min_match || new_delay != delay;
       sticky = 0;
+      pending = 0;
+      if (open && changed && !snappy) begin
+        pending = 1;
+        pending_snappy = new_snappy;
+        pending_min = new_min;
+        pending_delay = new_delay;
+        return;
+      end
       if (open && changed) cut();
       if (after_reset || new_delay != delay) step_count = 0;
       if (changed) history_restart = 1;
       snappy = new_snappy;
       min_match = new_min;
       delay = new_delay;
+    endfunction
+
+    // the held capture takes effect behind the block's last step, with no cut and no sticky clear
+    function void apply_pending();
+      if (pending_delay != delay) step_count = 0;
+      history_restart = 1;
+      snappy = pending_snappy;
+      min_match = pending_min;
+      delay = pending_delay;
+      pending = 0;
+      applied = 1;
     endfunction
 
     function void open_block(int bytes);
@@ -152,6 +186,7 @@ package elaenia_seq_tb_pkg;
       b.decoded_length = 0;
       b.restart = history_restart;
       b.closed = 0;
+      b.lz4 = !snappy;
       blocks.push_back(b);
       history_restart = 0;
       open = 1;
@@ -256,10 +291,12 @@ package elaenia_seq_tb_pkg;
       count[CN_STEPS]++;
       if (error) count[CN_PROTOCOL_ERRORS]++;
       emit(r, id);
+      applied = 0;
+      if (pending && !open) apply_pending();
 
       groups = r.size() == 0 ? 1 : (r.size() + SLOTS - 1) / SLOTS;
       for (int k = 1; k <= 9; k++) earlier += group_ring[(id - k) & 15] - 1;
-      group_ring[id & 15] = groups;
+      group_ring[id & 15] = applied ? groups + APPLY_HOLD : groups;
       accept_cycle[id % STEP_RING] = cycle;
       extra_before[id % STEP_RING] = earlier;
       extra_total[id % STEP_RING] = earlier + groups - 1;
@@ -355,6 +392,9 @@ package elaenia_seq_tb_pkg;
     bit open_block;
     int blocks_done;
     longint bytes_done;
+    int last_length;
+    int match_start;
+    int match_end;
     string faults[$];
 
     function new(seq_reference source);
@@ -396,9 +436,15 @@ package elaenia_seq_tb_pkg;
           if (model.blocks[0].restart) position = 0;
           base = position;
           open_block = 1;
+          match_start = -1;
+          match_end = -1;
         end
 
         repeat (r.literal_length) put(literals.pop_front());
+        if (r.match_length > 0) begin
+          match_start = position - base;
+          match_end = match_start + r.match_length;
+        end
         if (r.match_length > 0 && (r.offset == 0 || r.offset > position)) begin
           faults.push_back($sformatf("decoder: record %s reaches before the history (%0d bytes)",
                                      show_record(r), position));
@@ -418,6 +464,12 @@ package elaenia_seq_tb_pkg;
       block_t b = model.blocks.pop_front();
       int length = position - base;
       if (!b.closed) faults.push_back("decoder: block ended before the reference closed it");
+
+      // LZ4 end rules: five literals at the end, and no match starting in the last twelve bytes
+      if (b.lz4 && match_start >= 0 && (length - match_end < 5 || length - match_start < 12)) begin
+        faults.push_back($sformatf("decoder: LZ4 block %0d of %0d bytes has its last match at [%0d, %0d)",
+                                   blocks_done, length, match_start, match_end));
+      end
       if (length != b.decoded_length) begin
         faults.push_back($sformatf("decoder: block %0d decodes to %0d bytes, expected %0d", blocks_done, length,
                                    b.decoded_length));
@@ -434,6 +486,7 @@ package elaenia_seq_tb_pkg;
       open_block = 0;
       blocks_done++;
       bytes_done += length;
+      last_length = length;
     endfunction
 
   endclass
@@ -494,9 +547,69 @@ module elaenia_seq_tb;
   wire apb_pready;
   wire apb_pslverr;
 
+  // reset pair: rst_n low for 1.5 clk cycles from a chosen phase after a clk edge, and
+  // apb_presetn low for a chosen time from a chosen distance after rst_n falls
+  bit pair_request = 0;
+  real pair_phase = 0.3;
+  realtime pair_distance = 0.0;
+  realtime pair_apb_low = 25.0;
+  logic pair_rst_n = 1'b1;
+  logic pair_apb_presetn = 1'b1;
+
+  always @(posedge clk) begin
+    if (pair_request) begin
+      pair_request = 0;
+      fork
+        begin
+          #(pair_phase * period);
+          pair_rst_n = 1'b0;
+          #(1.5 * period);
+          pair_rst_n = 1'b1;
+        end
+        begin
+          #(pair_phase * period + pair_distance);
+          pair_apb_presetn = 1'b0;
+          #(pair_apb_low);
+          pair_apb_presetn = 1'b1;
+        end
+      join
+    end
+  end
+
+  // late core release: with rst_n held low by the pair, apb_presetn falls just after an
+  // apb_pclk falling edge and rst_n rises a chosen time later
+  bit pair_hold_request = 0;
+  bit late_request = 0;
+  realtime late_rise = 22.6;
+  int posedge_cycle = 0;
+
+  always @(posedge clk) begin
+    posedge_cycle = cycle;
+    if (pair_hold_request) begin
+      pair_hold_request = 0;
+      #(0.25 * period);
+      pair_rst_n = 1'b0;
+    end
+  end
+
+  always @(negedge apb_pclk) begin
+    if (late_request) begin
+      late_request = 0;
+      #0.01;
+      pair_apb_presetn = 1'b0;
+      #(late_rise - 0.01);
+      pair_rst_n = 1'b1;
+      hold_hi = posedge_cycle + 3;
+      stall_from = posedge_cycle + 3;
+      core_up = 1;
+      #(pair_apb_low - late_rise);
+      pair_apb_presetn = 1'b1;
+    end
+  end
+
   elaenia_seq dut (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n & pair_rst_n),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
     .in_raw             (in_raw),
@@ -518,7 +631,7 @@ module elaenia_seq_tb;
     .lit_data           (lit_data),
     .lit_bytes          (lit_bytes),
     .apb_pclk           (apb_pclk),
-    .apb_presetn        (apb_presetn),
+    .apb_presetn        (apb_presetn & pair_apb_presetn),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -780,6 +893,11 @@ module elaenia_seq_tb;
     x.offset = in_prop_offset;
     x.length = in_prop_length;
     model.process(x, cycle, id, groups);
+    // the intake holds the next step until the held configuration is applied
+    if (model.applied) begin
+      rate_budget += APPLY_HOLD;
+      rate_deadline = cycle + 12 + rate_budget;
+    end
     if (groups > 1) begin
       rate_budget += groups - 1;
       rate_deadline = cycle + 12 + rate_budget;
@@ -813,6 +931,7 @@ module elaenia_seq_tb;
     if (model.transfers.size() == 0) begin
       fail($sformatf("unexpected record transfer:%s", show_slots(rec_slot_valid, rec_literal_length,
                      rec_match_length, rec_offset, rec_block_end, rec_trailing_length)));
+      if (rec_ready) take_records();
       return;
     end
 
@@ -850,17 +969,22 @@ module elaenia_seq_tb;
       rec_shown = 0;
       record_transfers++;
       if (t.step < 0) cut_records++;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (rec_slot_valid[s]) begin
-          record_t r;
-          r.literal_length = int'(rec_literal_length[17*s +: 17]);
-          r.match_length = int'(rec_match_length[16*s +: 16]);
-          r.offset = int'(rec_offset[16*s +: 16]);
-          r.block_end = rec_block_end[s];
-          r.trailing_length = int'(rec_trailing_length[4*s +: 4]);
-          decoder.records.push_back(r);
-          format_need += r.literal_length + (r.block_end ? r.trailing_length : 0);
-        end
+      take_records();
+    end
+  endfunction
+
+  // the records of a transfer taken at the east port go to the decoder, expected or not
+  function automatic void take_records();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rec_slot_valid[s]) begin
+        record_t r;
+        r.literal_length = int'(rec_literal_length[17*s +: 17]);
+        r.match_length = int'(rec_match_length[16*s +: 16]);
+        r.offset = int'(rec_offset[16*s +: 16]);
+        r.block_end = rec_block_end[s];
+        r.trailing_length = int'(rec_trailing_length[4*s +: 4]);
+        decoder.records.push_back(r);
+        format_need += r.literal_length + (r.block_end ? r.trailing_length : 0);
       end
     end
   endfunction
@@ -1210,8 +1334,10 @@ module elaenia_seq_tb;
     task enable_core(input bit snappy);
       bit restart = core_fresh || shadow_delay != model.delay;
       bit changed = restart || snappy != model.snappy || shadow_min != model.min_match;
+      bit defer = !core_fresh && changed && model.open && !model.snappy;
       model.capture(snappy, shadow_min, shadow_delay, core_fresh);
-      if (restart) plan_restart(shadow_delay);
+      if (defer) plan_defer(shadow_delay);
+      else if (restart) plan_restart(shadow_delay);
       else if (changed) plan_drop();
       if (changed) stream_restart();
       core_fresh = 0;
@@ -1234,6 +1360,17 @@ module elaenia_seq_tb;
       plan_delay = delay;
       plan_next = 0;
       plan_sent = 0;
+    endfunction
+
+    // An open LZ4 block keeps its proposals. With a new PROP_DELAY its steps go out first and
+    // the steps behind them are numbered from 0.
+    function void plan_defer(int delay);
+      int last = plan_sent - 1;
+      foreach (plan_prop[k]) if (k > last) last = k;
+      if (delay == plan_delay) return;
+      if (plan_sent > last + 1) fail("steps behind the open block were sent before its PROP_DELAY change");
+      plan_send(last + 1);
+      plan_restart(delay);
     endfunction
 
     function void plan_drop();
@@ -1905,6 +2042,142 @@ module elaenia_seq_tb;
       wait_drain();
     endtask
 
+    // A core reset of 1.5 clk cycles and an APB reset 0 to 23 clk cycles after it, with traffic
+    // running and a snapshot answered before. The access whose setup phase falls in the APB reset
+    // is a SNAPSHOT write or a STATUS read. SNAPSHOT_BUSY may read set only while a snapshot is
+    // pending, and the counters read true values once CORE_RESET has cleared.
+    task reset_pair(input int distance, input bit late_phase, input bit write_snapshot);
+      int fell;
+      int rose;
+      bit pending = 0;
+      logic [31:0] data;
+      bit error;
+
+      random_blocks(6, 5);
+      plan_flush();
+      tick(100);
+      reg_write(REG_SNAPSHOT, rand32());
+      wait_status(ST_BUSY, 0);
+
+      tick();
+      pair_phase = late_phase ? 0.7 : 0.3;
+      pair_distance = distance * period;
+      pair_apb_low = (late_phase ? 27.0 : 22.0) * period;
+      pair_request = 1;
+      fell = cycle + 1;
+      rose = fell + (late_phase ? 2 : 1);
+      rate_armed = 0;
+      rate_pending = 0;
+      ignore_lo = fell + 1;
+      ignore_hi = fell + 3;
+      flush_at = fell + 3;
+      hold_lo = fell + 4;
+      hold_hi = rose + 3;
+      stall_from = rose + 3;
+      quiet_from = fell + distance + 45;
+      tick(5);
+      core_up = 1;
+      core_fresh = 1;
+
+      // the access set up while the APB reset is still in effect
+      while (pair_apb_presetn) @(posedge apb_pclk);
+      while (!pair_apb_presetn) @(posedge apb_pclk);
+      #(apb_period * 0.26);
+      shadow_ctrl = 2'b00;
+      shadow_min = 4;
+      shadow_delay = 16;
+      apb_released = 1;
+      if (write_snapshot) begin
+        apb_access(1, REG_SNAPSHOT, rand32(), data, error);
+        if (error) fail($sformatf("SNAPSHOT write refused after a reset pair %0d cycles apart", distance));
+        pending = 1;
+      end else begin
+        apb_access(0, REG_STATUS, 0, data, error);
+        if (error || data[ST_BUSY]) begin
+          fail($sformatf("STATUS %08h (pslverr %0d) after a reset pair %0d cycles apart, with no snapshot pending",
+                         data, error, distance));
+        end
+      end
+
+      for (int i = 0; i < 40; i++) begin
+        reg_read(REG_STATUS, data);
+        if (data[ST_BUSY] && !pending) fail($sformatf("STATUS %08h with no snapshot pending", data));
+        if (!data[ST_BUSY]) pending = 0;
+        if (!data[ST_CORE_RESET] && !pending) break;
+      end
+      if (data[ST_CORE_RESET] || pending) fail($sformatf("STATUS %08h long after a reset pair", data));
+
+      reg_write(REG_MIN_MATCH, 4 + urand(5));
+      reg_write(REG_PROP_DELAY, 17 + urand(48));
+      enable_core(urand(2));
+      random_blocks(3, 0);
+      plan_flush();
+      wait_drain();
+      check_counters($sformatf("reset pair %0d cycles apart", distance));
+      check_status($sformatf("reset pair %0d cycles apart", distance));
+    endtask
+
+    // Both resets, then MIN_MATCH 8, PROP_DELAY 100 and ENABLE written while the core is held in
+    // reset with a step offered. The APB reset and the core's release come within a few ns of each
+    // other, so the core leaves reset while its synchronized ENABLE is still high. It may capture
+    // the written words or nothing, and the stream must start without lead-in errors.
+    task late_release(input realtime rise);
+      int fell;
+      wait_drain();
+      disable_core();
+      tick();
+      pair_hold_request = 1;
+      fell = cycle + 1;
+      rate_armed = 0;
+      rate_pending = 0;
+      ignore_lo = fell + 1;
+      ignore_hi = fell + 3;
+      flush_at = fell + 3;
+      hold_lo = fell + 4;
+      hold_hi = 1 << 30;
+      tick(8);
+
+      reg_write(REG_MIN_MATCH, 8);
+      reg_write(REG_PROP_DELAY, 100);
+      reg_write(REG_CTRL, 1);
+      model.capture(0, 8, 100, 1);
+      core_fresh = 0;
+      plan_restart(100);
+      stream_restart();
+      random_blocks(2, 0);
+      plan_flush();
+      tick(20);
+
+      late_rise = rise;
+      pair_apb_low = 25.0;
+      late_request = 1;
+      @(negedge apb_pclk);
+      quiet_from = cycle + 32;
+      while (pair_apb_presetn) @(posedge apb_pclk);
+      while (!pair_apb_presetn) @(posedge apb_pclk);
+      #(apb_period * 0.26);
+      shadow_ctrl = 2'b00;
+      shadow_min = 4;
+      shadow_delay = 16;
+      apb_released = 1;
+      reg_write(REG_MIN_MATCH, 8);
+      reg_write(REG_PROP_DELAY, 100);
+      enable_core(0);
+      wait_drain();
+      check_status($sformatf("core released %0.1f ns after the APB reset", rise));
+      check_counters($sformatf("core released %0.1f ns after the APB reset", rise));
+    endtask
+
+    task test_reset_pair();
+      realtime late_rises[] = '{21.5, 22.2, 22.4, 22.6, 22.8, 23.0, 23.6, 24.5};
+      latency_records = 1;
+      latency_literals = 1;
+      rate_on = 1;
+      configure(1, 6, 40);
+      for (int distance = 0; distance < 24; distance++) reset_pair(distance, distance % 4 >= 2, distance % 2 == 0);
+      foreach (late_rises[i]) late_release(late_rises[i]);
+    endtask
+
     task test_config();
       longint first[7];
       longint again[7];
@@ -1958,8 +2231,9 @@ module elaenia_seq_tb;
       reg_expect(REG_CTRL, 2);
       reg_write(REG_CTRL, 0);
 
-      // the core leaves reset and answers the snapshot request
+      // the core leaves reset, and the snapshot requested meanwhile has been answered with zeros
       core_release();
+      wait_status(ST_CORE_RESET, 0);
       wait_status(ST_BUSY, 0);
       reg_expect(REG_STATUS, 0, 32'h0000_3F0E);
       read_counters(first);
@@ -2049,7 +2323,34 @@ module elaenia_seq_tb;
       rate_on = 1;
       latency_records = 1;
 
-      // PROP_DELAY change with a block open, giving a cut and then lead-in
+      // LZ4 block of 400 bytes whose first step takes one match, [8, 48), and then waits for a
+      // MIN_MATCH change. The block goes on to its end under MIN_MATCH 4.
+      begin
+        int first = plan_next;
+        int done = decoder.blocks_done;
+        make_periodic(400, 8, 0);
+        gen_offset[8] = 8;
+        gen_length[8] = 40;
+        plan_block(400);
+        plan_send(first + plan_delay + 1);
+        wait_sent();
+        wait_drain();
+        disable_core();
+        reg_write(REG_MIN_MATCH, 5);
+        enable_core(0);
+        plan_flush();
+        wait_drain();
+        if (decoder.blocks_done != done + 1 || decoder.last_length != 400) begin
+          fail($sformatf("LZ4 block held over a MIN_MATCH change: %0d blocks decoded, the last of %0d bytes, expected one of 400",
+                         decoder.blocks_done - done, decoder.last_length));
+        end
+        check_status("MIN_MATCH change in an LZ4 block");
+        random_blocks(4, 0);
+        plan_flush();
+        wait_drain();
+      end
+
+      // PROP_DELAY change with an LZ4 block open, which runs to its end before the lead-in
       open_block_then(900, 20);
       disable_core();
       reg_write(REG_PROP_DELAY, 48);
@@ -2059,8 +2360,8 @@ module elaenia_seq_tb;
       plan_flush();
       wait_drain();
 
-      // FORMAT change with a block open, in one CTRL write
-      open_block_then(700, 13, 1);
+      // FORMAT change with an LZ4 block open, in one CTRL write
+      open_block_then(700, 13);
       disable_core();
       plan_flush();
       enable_core(1);
@@ -2070,7 +2371,7 @@ module elaenia_seq_tb;
       plan_flush();
       wait_drain();
 
-      // MIN_MATCH change with a block open
+      // MIN_MATCH change with a Snappy block open, giving a cut
       open_block_then(500, 7, 1);
       disable_core();
       reg_write(REG_MIN_MATCH, 12);
@@ -2204,8 +2505,9 @@ module elaenia_seq_tb;
       check_counters("errors");
     endtask
 
-    // a block left open after steps that each take all sixteen lanes, so four record transfers a step
-    function void heavy_block(input int steps, input int stride);
+    // a block whose first steps each take all sixteen lanes, so four record transfers a step. It
+    // is left open after them unless it is to be sent whole
+    function void heavy_block(input int steps, input int stride, input bit whole = 0);
       int size = 16 * stride * steps + 128;
       int reach_end = 16;
       make_periodic(size, 4, 0);
@@ -2217,7 +2519,7 @@ module elaenia_seq_tb;
         end
         reach_end += LANES * stride;
       end
-      plan_block(size, 0, steps);
+      plan_block(size, 0, whole ? -1 : steps);
     endfunction
 
     // a write repeated back to back for as long as it is refused
@@ -2245,6 +2547,7 @@ module elaenia_seq_tb;
       bit error;
       int left;
       bit restart = delay != model.delay;
+      bit defer = model.open && !model.snappy && (restart || snappy != model.snappy || min_match != model.min_match);
       rate_armed = 0;
       rate_pending = 0;
       apb_setup(1, REG_CTRL, {30'd0, shadow_ctrl[1], 1'b0});
@@ -2268,7 +2571,9 @@ module elaenia_seq_tb;
       pending = model.transfers.size();
       left = drive_q.size() + offering;
       model.capture(snappy, min_match, delay, 0);
-      if (restart) begin
+      if (defer) begin
+        plan_defer(delay);
+      end else if (restart) begin
         plan_restart(delay);
         plan_next = left;
         plan_sent = left;
@@ -2297,7 +2602,7 @@ module elaenia_seq_tb;
       int start = cycle;
       int taken;
       int pending;
-      heavy_block(steps, model.min_match);
+      heavy_block(steps, model.min_match, !model.snappy);
       plan_send(first + plan_delay + steps);
       while (drive_q.size() > 4 && cycle - start < 2000) tick();
       taken = accepted;
@@ -2351,6 +2656,7 @@ module elaenia_seq_tb;
         "config": test_config();
         "errors": test_errors();
         "capture": test_capture();
+        "reset_pair": test_reset_pair();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
