@@ -607,6 +607,20 @@ module elaenia_seq_tb;
     end
   end
 
+  // APB reset alone, falling a chosen time after the next apb_pclk edge
+  bit apb_fall_request = 0;
+  realtime apb_fall_delay = 15.0;
+
+  always @(posedge apb_pclk) begin
+    if (apb_fall_request) begin
+      apb_fall_request = 0;
+      #(apb_fall_delay);
+      pair_apb_presetn = 1'b0;
+      #(pair_apb_low);
+      pair_apb_presetn = 1'b1;
+    end
+  end
+
   elaenia_seq dut (
     .clk                (clk),
     .rst_n              (rst_n & pair_rst_n),
@@ -2168,6 +2182,45 @@ module elaenia_seq_tb;
       check_counters($sformatf("core released %0.1f ns after the APB reset", rise));
     endtask
 
+    // ENABLE cleared and set again in back-to-back writes while heavy steps drain, with an APB
+    // reset that takes effect at the edge after the enabling write. A capture that waits for the
+    // steps in flight may take the written words or none, so the stream goes on unchanged once
+    // software writes the same configuration again.
+    task reset_behind_enable(input int offset, input bit snappy, input int delay);
+      logic [31:0] data;
+      bit first_error;
+      bit error;
+      heavy_block(150, 4, 1);
+      plan_flush();
+      tick(300 + offset);
+
+      rate_armed = 0;
+      rate_pending = 0;
+      apb_setup(1, REG_CTRL, {30'd0, snappy, 1'b0});
+      apb_complete(REG_CTRL, data, first_error);
+      apb_fall_delay = 15.0;
+      pair_apb_low = 25.0;
+      apb_fall_request = 1;
+      apb_setup(1, REG_CTRL, {30'd0, snappy, 1'b1});
+      apb_complete(REG_CTRL, data, error);
+      apb_idle();
+      if (first_error || error) fail("CTRL write refused ahead of the APB reset");
+      quiet_from = cycle + 20;
+      while (pair_apb_presetn) @(posedge apb_pclk);
+      while (!pair_apb_presetn) @(posedge apb_pclk);
+      #(apb_period * 0.26);
+      shadow_ctrl = 2'b00;
+      shadow_min = 4;
+      shadow_delay = 16;
+      apb_released = 1;
+      wait_status(ST_ACTIVE, 0);
+      reg_write(REG_MIN_MATCH, 4);
+      reg_write(REG_PROP_DELAY, delay);
+      enable_core(snappy);
+      wait_drain();
+      check_status($sformatf("APB reset behind an enabling write, offset %0d", offset));
+    endtask
+
     task test_reset_pair();
       realtime late_rises[] = '{21.5, 22.2, 22.4, 22.6, 22.8, 23.0, 23.6, 24.5};
       latency_records = 1;
@@ -2176,6 +2229,8 @@ module elaenia_seq_tb;
       configure(1, 6, 40);
       for (int distance = 0; distance < 24; distance++) reset_pair(distance, distance % 4 >= 2, distance % 2 == 0);
       foreach (late_rises[i]) late_release(late_rises[i]);
+      configure(0, 4, 40);
+      for (int offset = 0; offset < 12; offset++) reset_behind_enable(offset, 0, 40);
     endtask
 
     task test_config();
