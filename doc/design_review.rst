@@ -233,10 +233,16 @@ named by their ``+test`` plusarg; model tests are in ``model/test_model.py``.
        later block's literals; keeping it open makes the next block's first
        step an error.
      - serious
-     - A capture that changes the configuration with a block open cuts it
-       with a closing record for the literals already sent (specification,
-       Block cut).
-     - ``config``, and ``test_cut_on_configuration_change`` and ``test_cut_with_coverage_ahead_of_base`` in the model tests
+     - A capture that changes the configuration with a Snappy block open
+       cuts it with a closing record for the literals already sent. An open
+       LZ4 block keeps the applied configuration to its end, because a cut
+       would break the format's end-of-block rules (specification, Block
+       cut).
+     - ``config`` and ``capture``, which check the LZ4 end rules on every
+       decoded block, and ``test_cut_on_configuration_change``,
+       ``test_cut_with_coverage_ahead_of_base`` and
+       ``test_lz4_block_keeps_its_configuration_to_its_end`` in the model
+       tests
    * - R3
      - Snappy, SLOTS = 4, MIN_MATCH 4, consecutive 16-byte blocks each with
        four 4-byte matches: four records plus a closing record made *g* = 2,

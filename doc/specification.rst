@@ -260,14 +260,18 @@ high since the step was accepted, and both FIFOs empty at its acceptance):
 The design bounds a step's latency at 14 cycles when neither the step nor any
 of the nine steps accepted before it needs more than one record transfer
 (*g* = 1). Otherwise the design's bound is 14 plus the sum of *g* - 1 over the
-step and those nine steps.
+step and those nine steps. A step that waits in the intake while a changed
+configuration is applied behind an LZ4 block (section Block cut) is delayed
+by up to 10 cycles more.
 
 The requirement of at most 14 cycles for every step without back-pressure is
 not met by heavy steps and the steps behind them. Over every step of the
 testbench's runs, the worst latency is 39 cycles, for the fourth record
-transfer of a step in the ``capture`` run that, like each of the nine steps
-before it, needs four transfers (SLOTS = 4). The worst literal byte leaves
-after 18 cycles in the same run, and the ``workload`` run reaches 15 cycles.
+transfer of a step in the ``capture`` and ``reset_pair`` runs that, like each
+of the nine steps before it, needs four transfers (SLOTS = 4). The worst
+literal byte leaves after 24 cycles in the ``capture`` run, where it waited
+behind an LZ4 block's configuration change, and the ``workload`` run reaches
+15 cycles.
 
 Throughput
 ~~~~~~~~~~
@@ -502,7 +506,7 @@ invert). Synthesis maps every register to DFFHQNx1, and the flow swaps each
 for SDFHx1 after the floorplan and stitches the chains by location after the
 first global placement. A chain holds at most 450 flip-flops (the limit is
 500), never mixes the two clock domains, and never ends on a synchronizer's
-first stage. With 12,337 flip-flops on ``clk`` and 77 on ``apb_pclk`` this
+first stage. With 12,339 flip-flops on ``clk`` and 96 on ``apb_pclk`` this
 gives 29 chains (K = 29): 28 on ``clk`` and one on ``apb_pclk``, which takes
 the highest port number. ``scan_en`` has a buffer tree and is the test enable
 of every clock gate, the macro clock gates included, so the macros are

@@ -52,13 +52,22 @@ while its valid is low.
      - each reset alone in mid-traffic, with an access on every port in the
        first cycle after it ends
    * - ``config``
-     - every ``apb_pslverr`` case, writes while enabled, cuts, counters and
-       STATUS
+     - every ``apb_pslverr`` case, writes while enabled, Snappy cuts, an
+       LZ4 block kept to its end through a configuration change, counters
+       and STATUS
    * - ``errors``
      - every protocol error and its outcome
    * - ``capture`` (APB at the core period)
      - a capture with a changed configuration while heavy steps are in
        flight
+   * - ``reset_pair``
+     - a 1.5-cycle core reset with an APB reset 0 to 23 cycles behind it and
+       an access set up in the APB reset; the core released 21.5 to 24.5 ns
+       after an APB reset with ENABLE written; an APB reset at the edge after
+       a CTRL write that sets ENABLE while steps in flight hold the capture
+
+The decoder holds every block that leaves in LZ4 format to the format's end
+rules (five trailing literals, no match starting in the last twelve bytes).
 
 SLOTS = 3 is not run by the testbench, because the sign-off testbench runs
 the design with its parameters as written.
