@@ -209,13 +209,13 @@ included, so the macros are clocked in scan shift.
 .. csv-table::
    :header: chains, clock, flops, shifted data at ``scan_out``
 
-   "0, 2, 5, 7, 10, 12, 15, 17, 20, 22, 25", ``clk``, 440 each, true
-   the other 17 of 0 to 27, ``clk``, 441 each, inverted
-   28, ``apb_pclk``, 77, inverted
+   "0, 3, 6, 9, 12, 15, 18, 21, 24", ``clk``, 440 each, true
+   the other 19 of 0 to 27, ``clk``, 441 each, inverted
+   28, ``apb_pclk``, 96, true
 
 ``SDFHx1`` has only a QN output, so each stage inverts the shifted data. A
 chain of *n* flops returns the bit shifted in *n* clocks earlier, inverted when
-*n* is odd. The 12,414 flip-flops split into 12,337 on ``clk`` and 77 on
+*n* is odd. The 12,435 flip-flops split into 12,339 on ``clk`` and 96 on
 ``apb_pclk``. No chain mixes the two clocks or ends on a synchronizer's first
 stage.
 
@@ -252,21 +252,19 @@ the IR study reads every alignment it solves within it.
 .. csv-table::
    :header: bump map, shift (um), VDD frozen, VDD ECO, VSS frozen, VSS ECO, VDD study, VSS study
 
-   "centred", "(0, 0)", "0.72% (5.0 mV)", "0.70% (4.9 mV)", "0.62% (4.3 mV)", "0.63% (4.4 mV)", "0.72%", "0.62%"
-   "vdd_1", "(3.12, 20)", "1.14% (8.0 mV)", "1.14% (8.0 mV)", "0.56% (3.9 mV)", "0.56% (3.9 mV)", "1.13%", "0.56%"
-   "vdd_2", "(3.12, 28.5)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.59% (4.1 mV)", "0.59% (4.1 mV)", "1.03%", "0.59%"
-   "vdd_3", "(3.12, 10)", "1.02% (7.1 mV)", "1.02% (7.1 mV)", "0.54% (3.8 mV)", "0.55% (3.8 mV)", "1.01%", "0.53%"
-   "vdd_4", "(3.12, 30)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.58% (4.0 mV)", "0.57% (4.0 mV)", "1.02%", "0.57%"
-   "vss_1", "(28.12, 46.4)", "0.67% (4.7 mV)", "0.65% (4.5 mV)", "0.92% (6.5 mV)", "0.92% (6.5 mV)", "0.67%", "0.92%"
-   "vss_2", "(28.12, 0)", "0.69% (4.8 mV)", "0.67% (4.7 mV)", "0.88% (6.2 mV)", "0.88% (6.2 mV)", "0.69%", "0.88%"
-   "vss_3", "(28.12, 3.5)", "0.68% (4.7 mV)", "0.66% (4.6 mV)", "0.85% (5.9 mV)", "0.85% (6.0 mV)", "0.67%", "0.85%"
+   "centred", "(0, 0)", "0.75% (5.2 mV)", "0.76% (5.3 mV)", "0.67% (4.7 mV)", "0.68% (4.7 mV)", "0.75%", "0.67%"
+   "vdd_1", "(3.12, 20)", "1.13% (7.9 mV)", "1.13% (7.9 mV)", "0.73% (5.1 mV)", "0.74% (5.2 mV)", "1.13%", "0.73%"
+   "vdd_2", "(3.12, 28.5)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.74% (5.2 mV)", "0.75% (5.2 mV)", "1.03%", "0.74%"
+   "vdd_3", "(3.12, 10)", "1.02% (7.1 mV)", "1.02% (7.1 mV)", "0.72% (5.0 mV)", "0.73% (5.1 mV)", "1.01%", "0.72%"
+   "vdd_4", "(3.12, 30)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.72% (5.1 mV)", "0.73% (5.1 mV)", "1.02%", "0.72%"
+   "vss_1", "(28.12, 46.4)", "0.71% (4.9 mV)", "0.72% (5.0 mV)", "0.92% (6.5 mV)", "0.92% (6.5 mV)", "0.70%", "0.92%"
+   "vss_2", "(28.12, 0)", "0.68% (4.8 mV)", "0.69% (4.8 mV)", "0.88% (6.2 mV)", "0.88% (6.2 mV)", "0.68%", "0.88%"
+   "vss_3", "(28.12, 3.5)", "0.66% (4.6 mV)", "0.67% (4.7 mV)", "0.85% (5.9 mV)", "0.85% (5.9 mV)", "0.66%", "0.85%"
 
-The sign-off figures are from run r19 on both layouts, and runs r20 and r24
-read the same on the same layouts; the study figures are ``make ir_study`` on
-the frozen layout in run r19, and the studies of runs r20 and r24 gave the
-same table of 374 alignments. ``vdd_4`` is the 1.2 GHz grade's second worst
-VDD alignment; its figures are sign-off's ir check on the build of run r24
-and that run's study.
+The sign-off figures are from run r25 (the centred map from the whole
+sign-off runs, the others from ``make ir_worst``), and the study figures are
+``make ir_study`` on the frozen layout in the same run. ``vdd_4`` was listed
+as the 1.2 GHz grade's second worst VDD alignment in release 1.3's study.
 
 The limit is 3% on each rail. Sign-off's ir check reads the static drop with
 the workload's power at TT and the bump pads of the map as sources, as a
@@ -427,7 +425,8 @@ views, from the grade's routed database.
 The budgets are taken as in section Port budgets, from the mean arrival of
 each clock at its registers on the layout, and the neighbours' side of them
 shrinks in the same proportion. Throughput is 15.96 bytes a cycle in the
-workload, 19.15 GB/s at 1.2 GHz (run r24), and latency stays 14 cycles.
+workload, 19.15 GB/s at 1.2 GHz (run r25), and latency is that of the
+1.0 GHz design in cycles (specification, Latency).
 
 What is the same: the die, core, pins (each shape, layer and place), supply
 pins, macro places and orientations, the abstract's obstructions, the scan
@@ -448,8 +447,10 @@ keep-out are the 1.0 GHz design's.
 Power and drop
 ~~~~~~~~~~~~~~
 
-In the workload at TT the grade draws 71.2 mW, against 60.6 mW for the
-1.0 GHz ECO layout (sign-off's power check in run r24):
+In the workload at TT the grade draws 71.3 mW, against 60.5 mW for the
+1.0 GHz ECO layout (sign-off's power check in run r25). The split below is
+``make power_groups`` on release 1.3's layout (run r24), which run r25 did not
+repeat:
 
 .. csv-table::
    :header: group, mW, share
@@ -465,42 +466,41 @@ Each macro carries the specification's 3.6 mW allowance at 1.2 GHz beside its
 view's power (``make power_groups``).
 
 Sign-off's ir check on the grade's layout, in the workload at TT, at every
-map of ``signoff/bump_maps.txt`` (run r24; the centred map from the whole
-sign-off run, the others from ``make ir_worst``, ``vdd_4`` on the same build
-after the run), as % of 0.7 V:
+map of ``signoff/bump_maps.txt`` (run r25; the centred map from the whole
+sign-off run, the others from ``make ir_worst``), as % of 0.7 V:
 
 .. csv-table::
    :header: bump map, VDD, VSS
 
    "centred", "0.76%", "0.73%"
-   "``vdd_1``, (3.12, 20) um", "1.12%", "0.67%"
-   "``vdd_2``, (3.12, 28.5) um", "1.01%", "0.66%"
-   "``vdd_3``, (3.12, 10) um", "0.99%", "0.68%"
-   "``vdd_4``, (3.12, 30) um", "1.02%", "0.66%"
-   "``vss_1``, (28.12, 46.4) um", "0.64%", "0.90%"
-   "``vss_2``, (28.12, 0) um", "0.66%", "0.90%"
-   "``vss_3``, (28.12, 3.5) um", "0.66%", "0.90%"
+   "``vdd_1``, (3.12, 20) um", "1.12%", "0.79%"
+   "``vdd_2``, (3.12, 28.5) um", "1.01%", "0.86%"
+   "``vdd_3``, (3.12, 10) um", "0.99%", "0.74%"
+   "``vdd_4``, (3.12, 30) um", "1.01%", "0.85%"
+   "``vss_1``, (28.12, 46.4) um", "0.84%", "0.90%"
+   "``vss_2``, (28.12, 0) um", "0.85%", "0.90%"
+   "``vss_3``, (28.12, 3.5) um", "0.83%", "0.90%"
 
 The worst VDD reading lies at the literal FIFO's high macro
-(``u_outfifo.u_lit_hi``), as on the 1.0 GHz layouts (1.14% there).
+(``u_outfifo.u_lit_hi``), as on the 1.0 GHz layouts (1.13% there).
 
 With a backlog draining under east back-pressure, both ports of every FIFO
 macro are clocked in every cycle. ``make ir_backlog`` solves that state at
 every alignment of the IR study, with each FIFO macro at its every-edge
 clock power on both pins (6.46 mW at 0.833 ns), its leakage and the 3.6 mW
 allowance, and every other instance at its workload power: 83.9 mW in the
-macros and 26.1 mW in the logic (run r24). In run r24 the study read at
-most 2.857% on VDD (bump map at (3.12, 20) um, at ``u_outfifo.u_lit_hi``)
-and 2.354% on VSS (at (28.12, 46.4) um), and 1.068% and 0.820% at the
-centred map. The limit there is 3% less the 0.075 points that probes
-between the study's points read above its worst, 2.925%; the VDD reading is
-0.068 points inside it. The wider straps over the FIFO macros took the drop at the worst
+macros and 26.1 mW in the logic in run r24. In run r25 the study read at
+most 2.856% on VDD (bump map at (3.12, 20) um, at ``u_outfifo.u_lit_hi``)
+and 2.353% on VSS (at (28.12, 46.4) um). The limit there is 3% less the
+0.075 points that probes between the study's points read above its worst,
+2.925%; the VDD reading is 0.069 points inside it. The wider straps over the FIFO macros took the drop at the worst
 alignment from 3.179% to 2.857% on VDD (run r23).
 
 Two records on the grade's layout, at the centred map and the worst map of
 each rail (``make ir_records GRADE=1200 IR_RECORD_CONFIG=elaenia_seq_1200
 IR_RECORD_RUN=backpressure_stall``, made on the grade's layout before run
-r24 and recorded with it): with the activity of
+r24 and recorded with it, on release 1.3's layout; run r25 did not repeat
+them): with the activity of
 the testbench's back-pressure run over its long-stall phase (5,123 to
 8,952 ns) the block draws 69.9 mW, 49.2 mW of it in the macros, and the
 drop reads at most 1.35% on VDD (``vdd_1``) and 1.08% on VSS (``vss_1``);
@@ -511,23 +511,19 @@ its macro power lies below that of the study's every-edge state.
 Sign-off coverage
 -----------------
 
-Release 1.2 is signed off by run r20, and release 1.3 by the whole sign-off
-runs and ``--release`` runs of run r24 (section Status of the README). Two
-of the sign-off command's notes bear on the hand-off.
+The layouts of the mended RTL have the whole sign-off runs of run r25, which
+end SIGNOFF OPEN on the latency goal alone (section Status of the README).
+Two of the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
-run, drawn by the seed. On the ECO layout, which is the GDS handed off, the
-whole run's draw and twenty further seeds (``make drc_draws``) covered 203
-of the 260 windows and found no marker beyond the rules that stock blocks
-break too; on the frozen layout the whole run covered 52. The other windows
-are not checked: of the ECO layout's 57, 39 lie wholly or partly over an SRAM
-macro and 8 in the 0.35 um column at the east edge (run r20's record lists
-them). On the grade's layout the whole run covered 52 windows (run r24).
+run, drawn by the seed. On each of the three layouts of run r25 the whole
+run covered 52 windows and found no marker beyond the rules that stock
+blocks break too. The other windows are not checked, and no further seeds
+were drawn on these layouts.
 
 Its comparison of the RTL with the synthesized netlist leaves register
-compare points to 20,000 random cycles: ``u_trim.s6_extra[0]`` and
-``u_trim.s6_records[1]`` to ``[3]`` on the frozen netlist, and
-``u_trim.s6_records[1]`` and ``[2]`` on the ECO's and the grade's (run r24).
+compare points to 20,000 random cycles: ``u_trim.s6_records[1]`` on the
+frozen and ECO netlists (and ``u_trim.s6_extra[0]`` and ``u_trim.s6_records[1]`` and ``[2]`` on the grade's, run r25).
 The equivalence tool proves the routed, ECO and grade netlists equal to the RTL
 as a whole, at all 390 outputs and 1,176 macro input pins with ``scan_en`` at
 0, and ``make signoff`` runs the three proofs. That settles the points at every
@@ -564,6 +560,6 @@ Open items
   figure of a path through a macro are estimates.
 * The abstract has not been used at a top level, and no DRC or LVS was run
   on it.
-* A clean ``make signoff`` of a commit that lists bump map ``vdd_4`` has not
-  been run: run r24 failed only the grade's list check, and the readings
-  at ``vdd_4`` and the list checks were run on its build afterwards.
+* ``make signoff`` has not been run as a whole on the layouts of the mended
+  RTL; run r25 ran its parts one by one, and the latency requirement is not
+  met (specification, Latency).

@@ -242,3 +242,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0 (router)
      - 0 (deck)
      - 8,467 frozen, 8,770 ECO, 8,639 grade
+   * - r25 repairs after freeze (reset pair and snapshot handshake, LZ4 block cut, APB reset during a capture): new frozen layout, ECO on it and the 1.2 GHz grade, whole sign-off of all three
+     - 6aad92f (RTL b4a63aa)
+     - frozen and ECO SIGNOFF OPEN (latency goal alone, 39 cycles against 14, pending); grade SIGNOFF FAIL on the slew of two hold buffers at SS (345.5 ps against 320 ps)
+     - +89.9 frozen, +81.8 ECO, +62.2 grade (period 833)
+     - 0
+     - +6.9 frozen, +8.6 ECO, +8.0 grade, at FF
+     - 0 (router)
+     - 0 (deck)
+     - 8,503 frozen, 8,810 ECO, 8,659 grade

@@ -34,51 +34,45 @@ chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below is from run r24 on a fresh clone of commit d2dd86c with
-an empty build folder, and its further readings at bump map `vdd_4` on the
-same build. Its `make signoff` ran for 17,407 s and gave SIGNOFF PASS for
-the frozen design (`elaenia_seq`, installed kit), the ECO
-(`elaenia_seq_eco`, updated kit) and the 1.2 GHz grade (`elaenia_seq_1200`,
-updated kit), with every own check passing but one: the list of bump maps
-missed the grade's second worst VDD alignment, (3.12, 30) um, where the
-grade's IR study reads 1.015% against 1.004% at the listed `vdd_2`, 0.011
-points below and outside the check's 0.01-point margin. So `make signoff`
-exited 1. The list now names that alignment as `vdd_4` (commit 195bef1), and
-on the same build sign-off's IR check at `vdd_4` passed on all three layouts
-and the list check passed for the frozen and the grade's study (at most
-1.03% on VDD and 0.66% on VSS at `vdd_4`). A clean `make signoff` of a
-commit that holds `vdd_4` has not been run yet. `signoff run --release`
-passed on all three, one at a time (section Status). The frozen and ECO
-layouts are the same files as release 1.2's (run r20), and their figures are
-the same. Earlier figures are kept in `runs/`.
+Every figure below is from run r25, the first layouts of the RTL that mends
+the snapshot handshake under a reset pair, the LZ4 block cut and the capture
+under an APB reset (commit b4a63aa), laid out by the frozen flow, then the
+kit-update ECO on that database and the 1.2 GHz grade, in one build. The
+three whole sign-offs ran one at a time on commit 6aad92f. The frozen
+design and the ECO gave SIGNOFF OPEN, every check passing but the latency
+goal, which the pending list holds. The grade gave SIGNOFF FAIL: beside the
+latency goal, two hold buffers exceed the 320 ps slew limit at SS (worst
+345.5 ps at `hold15225`), which no ECO stage has fixed yet (section Status). `make signoff` was not run as a whole for these
+layouts; its parts were run one by one on the same build (runs/r25). Earlier
+figures are kept in `runs/`.
 Power and IR figures rest on the macros' typical views and are estimates.
 
 | target | limit | frozen | ECO, updated kit | 1.2 GHz grade, updated kit |
 |---|---|---|---|---|
 | throughput (workload) | 15.5 bytes per cycle or more; grade also 18.6 GB/s | 15.96 | 15.96 | 15.96, 19.15 GB/s |
 | latency | 14 cycles for every step without back-pressure | not met: 39 (bench, `capture` run, heavy steps) | not met: 39 (same RTL) | not met: 39 (same RTL) |
-| size | about 50,000 cells | 50,234 cells, 12,414 flops (SLOTS = 4) | same netlist | 53,274 cells from synthesis, 53,116 at sign-off, 12,414 flops |
+| size | about 50,000 cells | 50,255 cells, 12,435 flops (SLOTS = 4) | same netlist | 53,141 cells from synthesis, 52,969 at sign-off, 12,435 flops |
 | outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | unchanged | same as release 1.2 |
-| starting utilization | 53% (grade: within one point, same core) | 53.20% | | 53.99% (6,769.6 um2 in synthesis) |
-| setup, both modes, SS/TT/FF | met (grade at 0.833 ns) | +110.6 ps (func, SS) | +100.1 ps (func, SS) | +83.2 ps (func, SS) |
-| hold, both modes, SS/TT/FF | met | +8.2 ps (FF) | +8.1 ps (FF) | +7.8 ps (FF) |
-| clock skew at clk port registers | 50 ps (grade 41.65 ps) | 17.0 ps at SS | 16.6 ps at SS | 9.1 ps at SS |
-| SLVT share | at most 35% of cells | 5.2% (3,311 of 63,961) | 5.2% (3,529 of 68,263) | 10.5% (6,980 of 66,357) |
-| scan chains | at most 500 flops (plan 450) | 29 chains, 77 to 441 flops, all shift through | all shift through | same chains, all shift through |
-| static IR drop, centred bump map | 3% per rail | 0.72% VDD, 0.62% VSS | 0.70% VDD, 0.63% VSS | 0.76% VDD, 0.73% VSS |
-| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 1.14% VDD, 0.56% VSS | 1.14% VDD, 0.56% VSS | 1.12% VDD, 0.67% VSS |
-| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 1.03% VDD, 0.59% VSS | 1.03% VDD, 0.59% VSS | 1.01% VDD, 0.66% VSS |
-| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 1.02% VDD, 0.54% VSS | 1.02% VDD, 0.55% VSS | 0.99% VDD, 0.68% VSS |
-| static IR drop, bump map vdd_4, (3.12, 30) um | 3% per rail | 1.03% VDD, 0.58% VSS | 1.03% VDD, 0.57% VSS | 1.02% VDD, 0.66% VSS |
-| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.67% VDD, 0.92% VSS | 0.65% VDD, 0.92% VSS | 0.64% VDD, 0.90% VSS |
-| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.69% VDD, 0.88% VSS | 0.67% VDD, 0.88% VSS | 0.66% VDD, 0.90% VSS |
-| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.68% VDD, 0.85% VSS | 0.66% VDD, 0.85% VSS | 0.66% VDD, 0.90% VSS |
-| power (workload, TT) | at most 70 mW (aim at 1.0 GHz; the plan expects about 72 mW for the grade) | 60.2 mW (38.3 mW in the macros) | 60.6 mW | 71.2 mW (45.1 mW in the macros) |
-| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 203 of 260 windows over 21 draws; 0 shorts, 0 opens | 0 violations in 52 of 260 windows; 0 shorts, 0 opens |
+| starting utilization | 53% (grade: within one point, same core) | 53.19% | | 53.98% |
+| setup, both modes, SS/TT/FF | met (grade at 0.833 ns) | +89.9 ps (func, SS) | +81.8 ps (func, SS) | +62.2 ps (func, SS) |
+| hold, both modes, SS/TT/FF | met | +6.9 ps (FF) | +8.6 ps (FF) | +8.0 ps (FF) |
+| clock skew at clk port registers | 50 ps (grade 41.65 ps) | 19.0 ps at SS | 19.3 ps at SS | 25.9 ps at SS |
+| SLVT share | at most 35% of cells | 7.0% (4,493 of 64,460) | 7.0% (4,786 of 68,801) | 9.8% (6,511 of 66,468) |
+| scan chains | at most 500 flops (plan 450) | 29 chains, 96 to 441 flops, all shift through | all shift through | same chains, all shift through |
+| static IR drop, centred bump map | 3% per rail | 0.75% VDD, 0.67% VSS | 0.76% VDD, 0.68% VSS | 0.89% VDD, 0.77% VSS |
+| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 1.13% VDD, 0.73% VSS | 1.13% VDD, 0.74% VSS | 1.12% VDD, 0.79% VSS |
+| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 1.03% VDD, 0.74% VSS | 1.03% VDD, 0.75% VSS | 1.01% VDD, 0.86% VSS |
+| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 1.02% VDD, 0.72% VSS | 1.02% VDD, 0.73% VSS | 0.99% VDD, 0.74% VSS |
+| static IR drop, bump map vdd_4, (3.12, 30) um | 3% per rail | 1.03% VDD, 0.72% VSS | 1.03% VDD, 0.73% VSS | 1.01% VDD, 0.85% VSS |
+| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.71% VDD, 0.92% VSS | 0.72% VDD, 0.92% VSS | 0.84% VDD, 0.90% VSS |
+| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.68% VDD, 0.88% VSS | 0.69% VDD, 0.88% VSS | 0.85% VDD, 0.90% VSS |
+| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.66% VDD, 0.85% VSS | 0.67% VDD, 0.85% VSS | 0.83% VDD, 0.90% VSS |
+| power (workload, TT) | at most 70 mW (aim at 1.0 GHz; the plan expects about 72 mW for the grade) | 60.1 mW (38.3 mW in the macros) | 60.5 mW | 71.3 mW (45.1 mW in the macros) |
+| DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 52 of 260 windows; 0 shorts, 0 opens |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same | 100% lines, 100% branches |
 | mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same | 26 of 30 (86.7%), 20 of 20 in control |
-| banned cells after the kit update | none | | 0 (4,091 replaced by 8,393 cells, 2 SLVT flip-flops swapped to LVT) | 0 (excluded from synthesis on) |
-| other instances changed by the ECO | at most 3% | | 0 of 67,122 (0.00%) | no ECO |
+| banned cells after the kit update | none | | 0 (4,112 replaced by 8,453 cells, 1 SLVT flip-flop swapped to LVT) | 0 (excluded from synthesis on) |
+| other instances changed by the ECO | at most 3% | | 0 of 67,621 (0.00%) | no ECO |
 | macros, pins, outline moved by the ECO | none | | none | same pins and outline as the 1.0 GHz abstract (`make GRADE=1200 check_abstract`) |
 
 ## Building
@@ -160,7 +154,10 @@ of their own after place, in whichever lane is free, and the grade's early
 sign-off checks end the run. The run is within the 20-minute aim with
 537 s to spare. A second run of `.ci/run` on a fresh clone of commit cb2d10c,
 with no other job on the machine, passed all 14 steps in 670 s (666 s in
-`make ci`; sign-off step 407 s, grade_early 180 s). Earlier runs: 466 s at commit c53788c, before the grade's
+`make ci`; sign-off step 407 s, grade_early 180 s). On commit d5277a8, the RTL of run
+r25, a run of `.ci/run` on a fresh clone, beside a whole sign-off of the
+grade and an IR study on the same machine, passed all 14 steps in 734 s (730 s
+in `make ci`; sign-off step 450 s, grade_early 183 s). Earlier runs: 466 s at commit c53788c, before the grade's
 steps, on a machine with other jobs; 978 s with every step one after another.
 
 Stages are redone when the content of their inputs changes. Each layout
@@ -208,77 +205,98 @@ holds its abstract to the 1.0 GHz one.
 
 ## Status
 
-Release 1.3 adds the 1.2 GHz grade, `elaenia_seq_1200`: the release 1.2 RTL
-(frozen at aaa816e, unchanged in this release) closed at 0.833 ns on the late
-kit release, with the kit's banned cells excluded from synthesis on, in the
-same outline, pins, pin layers, supply pins, macro places, scan chains and
-macro clock gates (runs r21 to r24). Synthesis uses the area goal, the only
-one that fits the core at 53.99% starting utilization (r21). The first
-attempt closed: at placement two trim endpoints missed by 34.8 ps, and the
-routed layout passes with +83.2 ps at SS. The grid over the six FIFO macros
-has wider M5, M6 and M7 straps, which took the drop with a backlog draining
-from 3.18% to 2.86% at the study's worst VDD alignment (r22, r23). The grade's
-hand-off views are in `views/grade_1200/`, and `doc/integration.rst` has a
-section on the grade. The 1.0 GHz design and its ECO rebuild to release 1.2's
-layouts bit for bit (routed DEF `d2ece82a7c011ddf`, ECO DEF
-`405ba6c37c43a7c4`, first 16 hex digits of the sha256); the grade's routed
-DEF is `3aa66bb37adb2f79`.
+The RTL frozen at aaa816e has three mends (commit b4a63aa), each with a
+testbench run that fails without it:
 
-Run r24, one `make signoff` of commit d2dd86c on an empty build folder, gave
-SIGNOFF PASS for all three configurations, and every own check passed but
-the grade's list check of the bump maps, so it exited 1 (section Targets and
-results). `signoff run --release` then gave SIGNOFF PASS for all three, one
-at a time (29, 31 and 30 checks passed, 2,280, 2,340 and 2,717 s). The
-grade's IR study with a backlog draining read at most 2.857% on VDD and
-2.354% on VSS of 3%, with the study's 0.075-point probe margin 2.932% and
-2.429%. With `vdd_4` added to the list (commit 195bef1), sign-off's IR check
-at that map and both list checks passed on the same build; release 1.3
-therefore still needs one clean `make signoff` of a commit that holds
-`vdd_4`, and stays open until it has passed.
+- An APB reset close to a core reset could leave SNAPSHOT_BUSY set and
+  refuse the next SNAPSHOT write. The request toggle is now held through an
+  APB reset and forced to 0 only while the APB side shows CORE_RESET, which
+  it holds seven `apb_pclk` cycles longer so that the acknowledge has
+  followed (run `reset_pair`, 24 reset pairs).
+- A capture that changed the configuration while an LZ4 block was open cut
+  the block, which breaks the LZ4 end-of-block rules. An open LZ4 block now
+  keeps its configuration to its end, and the change is applied once the
+  pipeline has drained; a Snappy block is cut as before (runs `config` and
+  `capture`, whose decoder checks the LZ4 end rules on every block).
+- An APB reset that met a waiting capture let the core capture the register
+  defaults. The core now samples a held copy of the configuration words,
+  which follows the registers only while ENABLE and an echo of the core's
+  synchronized ENABLE are both low (run `reset_pair`, both cases).
 
-Release 1.2 (commit d8c1ee5, runs r18 to r20) gated each SRAM macro's clock
-pin with a clock gate of its own, which took workload power at TT from
-96.9 mW to 60.2 mW (frozen) and the worst static drop at the listed bump maps
-from 2.94% to 1.14%.
+The frozen flow laid the block out again, the kit-update ECO ran on that
+database, and the 1.2 GHz grade was built from the same RTL (run r25, routed
+DEF `03a1e196dd8d7c1c`, ECO DEF `1727aa47e6541697`, grade DEF
+`e58dfab85bd524b7`, first 16 hex digits of the sha256). The ECO and grade
+flows are unchanged. The grade's grid keeps the wider M5, M6 and M7 straps
+over the FIFO macros (runs r22, r23).
 
-`signoff/pending` is empty.
+The requirement of 14 cycles latency for every step is not met. A step that
+needs more than one record transfer delays itself and the steps behind it,
+and the worst measured over every step without back-pressure is 39 cycles
+for a record (run `capture`, where every step takes sixteen matches) and 24
+for a literal byte. The sign-off goal reads the worst over every step, and
+`signoff/pending` holds that miss for all three configurations, so no
+whole sign-off can end SIGNOFF PASS. The grade also fails sign-off's slew
+check on two hold buffers at SS, which the flow's final report does not hold
+to the limit; a scripted ECO stage on the grade's routed database that
+resizes them has not been written. None of the three is signed off:
+
+| configuration | whole sign-off, run r25 |
+|---|---|
+| `elaenia_seq` | SIGNOFF OPEN, 27 passed; open: goals |
+| `elaenia_seq_eco` | SIGNOFF OPEN, 29 passed; open: goals |
+| `elaenia_seq_1200` | SIGNOFF FAIL, 27 passed; failed: electrical; open: goals |
+
+`signoff run --release` was not run on these layouts, since nothing may be
+open for it.
 
 Open:
 
-- Sign-off's DRC has covered 203 of the ECO layout's 260 windows (the
-  whole run's draw and twenty further seeds of `make drc_draws`, run r20),
-  and 52 of the frozen layout's and of the grade's; the other windows are not
-  checked. The last draws on the ECO layout found no new window; 39 of its
-  57 unread windows lie over an SRAM macro, wholly or partly.
+- The latency requirement, 14 cycles for every step without back-pressure,
+  is not met (section Status); `signoff/pending` holds it.
+- The grade fails sign-off's electrical check: `hold15225/Y` (345.5 ps) and
+  `hold14205/Y` (320.1 ps) exceed the 320 ps slew limit at SS (run r25).
+- The grade's IR study of run r25 read the grade's layout from before its
+  final build; the study of the final layout did not finish in the run.
+- Run r25 did not run `make signoff` as a whole, `--release`, `make
+  drc_draws`, `make ir_records`, `make GRADE=1200 power_groups` or the
+  breakdown of the backlog drop on these layouts; their last figures, in
+  `runs/`, belong to release 1.3's layouts.
+- Sign-off's DRC has covered 52 of the 260 windows of each layout, the whole
+  run's draw; the other windows are not checked.
 - Sign-off's IR check has read the centred map and the listed maps, which
   hold the three worst alignments of each rail in the IR studies of the
-  frozen and grade layouts (the grade's second VDD pick as `vdd_4`);
-  elsewhere the figures are the studies', which solve 374 alignments, and
-  probes between their points read up to 0.08 points more (run r16). IR
-  with the back-pressure run and at SS is read only as a record, at three
-  maps, on the ECO layout (run r19) and on the grade's layout (recorded
-  in run r24).
+  frozen and grade layouts, and both list checks passed (run r25). Elsewhere
+  the figures are the studies', which solve 374 alignments, and probes
+  between their points read up to 0.08 points more (run r16). The listed
+  maps were read with the power of a run of sign-off's power check alone,
+  from the same netlists and workload run as the whole runs.
 - The drop with a backlog draining, both FIFO ports clocked in every cycle,
   is solved only for the grade, by the project's IR study and not by
-  sign-off (at most 2.857% on VDD and 2.354% on VSS of 3%, with the study's 0.075-point probe margin 2.932% and 2.429%, run r24). For the 1.0 GHz layouts that state draws up
-  to release 1.1's power, which no run computes for them.
+  sign-off: at most 2.856% on VDD and 2.353% on VSS of 3%, with the study's
+  0.075-point probe margin 2.931% and 2.428% (run r25). For the 1.0 GHz
+  layouts that state draws up to release 1.1's power, which no run computes
+  for them.
 - The power saving rests on the fakeram views, which charge every clock
   edge as an access. A production SRAM whose clock power depends on its
   enable would save less.
-- Sign-off's comparison of the synthesized netlist with the RTL leaves
-  compare points that rest on 20,000 random cycles: four on the frozen
-  netlist (`u_trim.s6_extra[0]` and `u_trim.s6_records[1]` to `[3]`), and two
-  on the ECO's and the grade's (`u_trim.s6_records[1]` and `[2]`). The
-  equivalence tool proves the routed, ECO and grade netlists equal to the
-  RTL as a whole, but not register by register.
+- Sign-off's comparison of the synthesized netlist with the RTL leaves one
+  compare point, `u_trim.s6_records[1]`, resting on 20,000 random cycles
+  on the frozen and ECO netlists (three on the grade's, `u_trim.s6_extra[0]` and `u_trim.s6_records[1]` and `[2]`). The equivalence tool proves
+  the routed, ECO and grade netlists equal to the RTL as a whole, but not
+  register by register.
 - Scan capture is neither timed nor simulated; the scan check shifts only.
 - The macros have typical views only, so power, IR drop and paths through
   them are estimates.
 - Three mutants survive the testbench at 1.0 GHz. That `~cut_pending` in
   `seq_intake` changes no output rests on reading the RTL, with no proof run,
   and the two BLOCKS counter terms survive because the runs are too short to
-  reach them. The grade has a fourth survivor, bit 6 of a comparison term in
-  `u_scan.search[4].candidate` (`rtl/seq_scan.v:143`), which the `apb_reset`
-  run kills at 1.0 GHz but no run meets at 0.833 ns; the testbench is locked,
-  so it is listed as a miss (`doc/verification.rst`, which lists the other
-  known weaknesses).
+  reach them (`doc/verification.rst` lists the other known weaknesses).
+  26 of 30 (86.7%), 20 of 20 in controlANTS
+- The `reset_pair` scenarios of an APB reset against a waiting capture hit
+  their window through the testbench's fixed phase between `clk` and
+  `apb_pclk`; a change of the drain timing could move them off it unnoticed.
+  The testbench allows a step 10 cycles of extra latency while it waits
+  behind an LZ4 block's configuration change, a figure taken from
+  measurement, and its reference model does not cover ENABLE set again
+  after such a block has ended but before the change is applied.
