@@ -111,7 +111,7 @@ module elaenia_seq (
   wire       capture;
   wire       capture_restart;
   wire       capture_changed;
-  wire       config_hold;
+  wire       change_waiting;
   wire       block_open;
   wire       credit_ok;
   wire       advance;
@@ -175,7 +175,7 @@ module elaenia_seq (
     .capture             (capture),
     .capture_restart     (capture_restart),
     .capture_changed     (capture_changed),
-    .config_hold         (config_hold),
+    .change_waiting      (change_waiting),
     .credit_ok           (credit_ok),
     .advance             (advance),
     .s1_valid            (s1_valid),
@@ -372,7 +372,7 @@ module elaenia_seq (
     .capture          (capture),
     .capture_restart  (capture_restart),
     .capture_changed  (capture_changed),
-    .config_hold      (config_hold)
+    .change_waiting   (change_waiting)
   );
 
   // Scan outputs are driven once the chains are stitched.

@@ -21,7 +21,7 @@ module seq_intake #(
   input  wire                  capture,
   input  wire                  capture_restart,
   input  wire                  capture_changed,
-  input  wire                  config_hold,
+  input  wire                  change_waiting,
   input  wire                  credit_ok,
   input  wire                  advance,
 
@@ -69,21 +69,40 @@ module seq_intake #(
   reg  [STEP_WIDTH-1:0] skid1;
   reg                   cut_pending;
 
+  // open block, from the steps taken
+  reg                   open;
+  reg [16:0]            open_end;
+  reg [16:4]            open_base;
+  reg [17:0]            open_span;
+  reg [17:0]            open_clip_room;
+  reg [17:0]            open_reach_room;
+  reg [17:0]            open_start_room;
+  reg [17:0]            open_clip_end;
+  reg [17:0]            open_cap;
+
   wire [STEP_WIDTH-1:0] in_step = {in_prop_length, in_prop_offset, in_prop_block_bytes, in_prop_first, in_prop_valid, in_raw};
 
   wire accept = in_valid & in_ready;
   wire take_cut = advance & cut_pending;
-  wire take_step = advance & head_valid & ~cut_pending & ~(config_hold & ~open);
+  wire take_step = advance & head_valid & ~cut_pending;
 
-  // Ready looks only at the entries held and at its own last value, never at the
-  // acceptance or at advance. Three entries still keep the full rate.
+  // Ready looks only at the entries held, at its own last value and at the step
+  // being accepted, never at advance. Three entries still keep the full rate.
   wire room = ~skid0_valid | (~skid1_valid & ~in_ready);
+
+  // While a configuration change waits for the open block's end, the intake takes
+  // no step behind the block's last one: ready stays high only while the block has
+  // more steps left than the proposal steps held and being accepted. Each of these
+  // ends at most one of the block's steps, so none of them lies behind the block.
+  wire [2:0] held_steps = {2'd0, head_valid & head[128]} + {2'd0, skid0_valid & skid0[128]}
+                        + {2'd0, skid1_valid & skid1[128]} + {2'd0, accept & in_prop_valid};
+  wire       block_left = open & ($signed(open_span) > $signed({11'd0, held_steps, 4'd0}));
 
   always @(posedge clk) begin
     if (core_reset) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= core_active & credit_ok & room;
+      in_ready <= core_active & credit_ok & room & (~change_waiting | block_left);
     end
   end
 
@@ -184,17 +203,9 @@ module seq_intake #(
   end
 
   // block tracking
-  // The bounds of the lane tests are kept relative to the step base in registers. A lane
-  // then compares its own L + i with a ready value and needs no wide add in front.
-  reg        open;
-  reg [16:0] open_end;
-  reg [16:4] open_base;
-  reg [17:0] open_span;
-  reg [17:0] open_clip_room;
-  reg [17:0] open_reach_room;
-  reg [17:0] open_start_room;
-  reg [17:0] open_clip_end;
-  reg [17:0] open_cap;
+  // The bounds of the lane tests are kept relative to the step base in registers (declared
+  // with the west port). A lane then compares its own L + i with a ready value and needs
+  // no wide add in front.
 
   assign block_open = open;
 

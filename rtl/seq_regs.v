@@ -32,7 +32,7 @@ module seq_regs (
   output reg         capture,
   output reg         capture_restart,
   output reg         capture_changed,
-  output wire        config_hold
+  output wire        change_waiting
 );
 
   localparam COUNTERS = 7;
@@ -66,6 +66,9 @@ module seq_regs (
   reg                  active_state;
   reg                  restart_pending;
   reg                  apply_pending;
+  reg                  pending_format;
+  reg  [4:0]           pending_min_match;
+  reg  [7:0]           pending_prop_delay;
   reg                  enable_echo;
   reg  [3:0]           reset_hold;
   reg                  reset_status;
@@ -355,13 +358,20 @@ module seq_regs (
   wire capture_now = enable_seen & !core_reset & !active_state & pipe_empty;
 
   // An open LZ4 block keeps its configuration to its end, because a cut would
-  // break the format's end-of-block rules. The change is applied when the
-  // block's last step has left the pipeline, and the intake holds the next step.
+  // break the format's end-of-block rules. The capture copies the changed words
+  // into the core, and the copy is applied when the block's last step has left
+  // the pipeline, whatever ENABLE and the apb reset do meanwhile. The intake
+  // accepts no step behind the block's last one until then.
   wire defer_now = capture_now & block_open & !cfg_format & config_differs;
 
-  wire apply_now = enable_seen & !core_reset & active_state & apply_pending & !block_open & pipe_drained;
+  wire apply_now = !core_reset & !capture_now & apply_pending & !block_open & pipe_drained;
 
   wire take_config = (capture_now & !defer_now) | apply_now;
+
+  // the words a capture or an apply loads
+  wire       next_format = apply_now ? pending_format : held_format;
+  wire [4:0] next_min_match = apply_now ? pending_min_match : held_min_match;
+  wire [7:0] next_prop_delay = apply_now ? pending_prop_delay : held_prop_delay;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -392,13 +402,20 @@ module seq_regs (
   end
 
   always @(posedge clk) begin
+    if (defer_now) begin
+      pending_format <= held_format;
+      pending_min_match <= held_min_match;
+      pending_prop_delay <= held_prop_delay;
+    end
+  end
+
+  always @(posedge clk) begin
     capture <= take_config;
-    capture_restart <= take_config & (restart_pending | prop_delay_differs);
+    capture_restart <= take_config & (restart_pending | (next_prop_delay != cfg_prop_delay));
     capture_changed <= capture_now & !defer_now & config_differs;
   end
 
-  // the held step also waits out the cycle in which the window restarts
-  assign config_hold = apply_pending | capture;
+  assign change_waiting = apply_pending;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -406,9 +423,9 @@ module seq_regs (
       cfg_min_match <= 5'd4;
       cfg_prop_delay <= 8'd16;
     end else if (take_config) begin
-      cfg_format <= held_format;
-      cfg_min_match <= held_min_match;
-      cfg_prop_delay <= held_prop_delay;
+      cfg_format <= next_format;
+      cfg_min_match <= next_min_match;
+      cfg_prop_delay <= next_prop_delay;
     end
   end
 
