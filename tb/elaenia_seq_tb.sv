@@ -7,10 +7,11 @@ package elaenia_seq_tb_pkg;
   localparam int RING = 1 << 18;
   localparam int STEP_RING = 4096;
 
-  // Cycles that the step behind an LZ4 block's last step can wait at the intake while the steps
-  // in flight leave stage 7 and a held configuration is applied. Eight cover the stages, one the
-  // capture and one the window restart.
-  localparam int APPLY_HOLD = 10;
+  // Cycles that in_ready may stay low behind an LZ4 block's last step while a held configuration
+  // waits: the step is taken in the next cycle and leaves stage 7 seven cycles later, the apply
+  // follows once stage 7 is empty, and ready rises two cycles after the apply. No accepted step
+  // waits for the apply.
+  localparam int APPLY_HOLD = 11;
 
   localparam int ST_IDLE = 0;
   localparam int ST_CORE_RESET = 1;
@@ -296,7 +297,7 @@ package elaenia_seq_tb_pkg;
 
       groups = r.size() == 0 ? 1 : (r.size() + SLOTS - 1) / SLOTS;
       for (int k = 1; k <= 9; k++) earlier += group_ring[(id - k) & 15] - 1;
-      group_ring[id & 15] = applied ? groups + APPLY_HOLD : groups;
+      group_ring[id & 15] = groups;
       accept_cycle[id % STEP_RING] = cycle;
       extra_before[id % STEP_RING] = earlier;
       extra_total[id % STEP_RING] = earlier + groups - 1;
@@ -816,6 +817,8 @@ module elaenia_seq_tb;
   int rate_deadline = 0;
   int first_accept = -1;
   int last_accept = -1;
+  longint watch_index = -1;
+  int watch_cycle = -1;
   longint accepted = 0;
   int discarded = 0;
   int heavy_steps = 0;
@@ -907,7 +910,8 @@ module elaenia_seq_tb;
     x.offset = in_prop_offset;
     x.length = in_prop_length;
     model.process(x, cycle, id, groups);
-    // the intake holds the next step until the held configuration is applied
+    if (accepted == watch_index) watch_cycle = cycle;
+    // in_ready stays low behind the block's last step until the held configuration is applied
     if (model.applied) begin
       rate_budget += APPLY_HOLD;
       rate_deadline = cycle + 12 + rate_budget;
@@ -2233,6 +2237,90 @@ module elaenia_seq_tb;
       for (int offset = 0; offset < 12; offset++) reset_behind_enable(offset, 0, 40);
     endtask
 
+    // An LZ4 block of 75 steps whose MIN_MATCH change waits for its end, with the next blocks
+    // queued behind it, and ENABLE cleared around the acceptance of the block's last step: by a
+    // CTRL write, or by an APB reset after which MIN_MATCH is written again. Every step accepted
+    // leaves, IDLE sets, and setting ENABLE again resumes the stream with the change applied.
+    task disable_at_block_end(input int lead, input bit by_reset);
+      logic [31:0] data;
+      bit error;
+      int first = plan_next;
+      int size = 1200;
+      int steps = (size + 15) / 16;
+      int new_min = model.min_match == 4 ? 5 : 4;
+      int start;
+      int effect;
+      int left;
+      make_random(size, 60, 70);
+      plan_block(size);
+      plan_send(first + plan_delay + 1);
+      wait_sent();
+      wait_drain();
+      disable_core();
+      reg_write(REG_MIN_MATCH, new_min);
+      enable_core(0);
+      if (!model.pending) fail("MIN_MATCH change not held for the open LZ4 block");
+      watch_index = accepted + steps - 1;
+      watch_cycle = -1;
+      make_random(600, 60, 70);
+      plan_block(600);
+      random_blocks(2, 0);
+      plan_flush();
+      start = cycle;
+      while (accepted < watch_index - lead && cycle - start < 2000) tick();
+      if (cycle - start >= 2000) fail("the LZ4 block's steps were not taken");
+
+      rate_armed = 0;
+      rate_pending = 0;
+      if (by_reset) begin
+        apb_fall_delay = 1.0;
+        pair_apb_low = 25.0;
+        apb_fall_request = 1;
+        // the reset's synchronizer takes two apb_pclk edges, and ENABLE clears at the third
+        while (pair_apb_presetn) @(posedge apb_pclk);
+        repeat (2) @(posedge apb_pclk);
+        effect = cycle;
+        quiet_from = cycle + 6;
+        while (!pair_apb_presetn) @(posedge apb_pclk);
+        #(apb_period * 0.26);
+        shadow_ctrl = 2'b00;
+        shadow_min = 4;
+        shadow_delay = 16;
+        apb_released = 1;
+      end else begin
+        apb_setup(1, REG_CTRL, 32'd0);
+        apb_complete(REG_CTRL, data, error);
+        effect = cycle;
+        if (error) fail("CTRL write clearing ENABLE refused");
+        apb_idle();
+        @(posedge apb_pclk);
+        apb_done = cycle;
+        #(apb_period * 0.26);
+        shadow_ctrl = 2'b00;
+        quiet_from = apb_done + 6;
+      end
+      wait_status(ST_ACTIVE, 0);
+      $display("INFO ENABLE cleared by %s at cycle %0d, the LZ4 block's last step accepted at %0d",
+               by_reset ? "an APB reset" : "a CTRL write", effect, watch_cycle);
+
+      // what was accepted leaves with ENABLE clear
+      start = cycle;
+      while ((model.transfers.size() > 0 || model.literals.size() > 0) && cycle - start < 600) tick();
+      if (model.transfers.size() > 0 || model.literals.size() > 0) begin
+        fail($sformatf("ENABLE cleared %0d cycles from the LZ4 block's last step: %0d record transfers and %0d literal bytes of accepted steps still missing 600 cycles later",
+                       effect - watch_cycle, model.transfers.size(), model.literals.size()));
+      end
+      wait_status(ST_IDLE, 1);
+      watch_index = -1;
+      if (by_reset) reg_write(REG_MIN_MATCH, new_min);
+      left = drive_q.size() + offering;
+      enable_core(0);
+      if (left == 0) fail("no step left to send behind the cleared ENABLE");
+      wait_drain();
+      check_status($sformatf("ENABLE cleared by %s %0d cycles from an LZ4 block's last step",
+                             by_reset ? "an APB reset" : "a CTRL write", effect - watch_cycle));
+    endtask
+
     task test_config();
       longint first[7];
       longint again[7];
@@ -2404,6 +2492,10 @@ module elaenia_seq_tb;
         plan_flush();
         wait_drain();
       end
+
+      // ENABLE cleared around the last step of an LZ4 block whose MIN_MATCH change waits
+      for (int lead = 4; lead <= 24; lead += 2) disable_at_block_end(lead, 0);
+      for (int lead = 12; lead <= 32; lead += 2) disable_at_block_end(lead, 1);
 
       // PROP_DELAY change with an LZ4 block open, which runs to its end before the lead-in
       open_block_then(900, 20);
