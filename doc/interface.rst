@@ -329,6 +329,13 @@ Requests that meet
    * - ENABLE set with a changed PROP_DELAY
      - an open Snappy block is cut, an open LZ4 block first runs to its end
        under the applied configuration, then the window restarts with lead-in
+   * - ENABLE cleared, or an APB reset, while a change waits for an open LZ4
+       block's end
+     - no step is accepted meanwhile. If the block's last step was accepted,
+       the block's steps leave, the change is applied at its end and IDLE
+       sets; setting ENABLE again captures the registers against the applied
+       change. Otherwise the block stays open and the change waits; the next
+       capture replaces it with the configuration then written
    * - APB reset while a capture waits for steps in flight
      - the core captures the configuration words that were written, or sees
        ENABLE low first and captures nothing

@@ -161,12 +161,26 @@ Block cut
 A capture can change the applied configuration while a block is open. An LZ4
 block is never cut, because the bytes under the matches already sent cannot
 become the trailing literals that the format's end rules require. The capture
-then sets ACTIVE and clears the sticky bits, but the applied configuration
-stays in force until the block's last step. The core takes no further step
-until every step in flight has left stage 7, then applies the new
-configuration, restarting the window when PROP_DELAY changed, and takes the
-steps that waited. The sticky bits are not cleared again and no record is
-formed.
+then sets ACTIVE, clears the sticky bits and copies the new configuration into
+the core as a waiting change, but the applied configuration stays in force
+until the block's last step. The west port accepts no step behind the block's
+last step while the change waits: ``in_ready`` stays high only while the
+block has more steps left than the steps already accepted and not yet taken.
+Once the block's last step and every step before it have left stage 7, the
+core applies the waiting change, restarting the window when PROP_DELAY
+changed. The sticky bits are not cleared again and no record is formed.
+``in_ready`` rises again two cycles after the apply, 11 cycles after the
+block's last step was accepted when no step in flight needs more than one
+record transfer. No accepted step waits for the apply.
+
+The waiting change is applied at the block's end whatever ENABLE and the APB
+reset do meanwhile. While ENABLE is clear no step is accepted, so a block
+whose last step was accepted still ends, the change is applied and IDLE sets;
+the next capture compares the registers with the configuration so applied.
+When ENABLE falls before the block's last step is accepted, the block stays
+open and the change keeps waiting; the next capture replaces it with the
+configuration then written, which waits in turn if it differs from the
+applied one, and otherwise leaves nothing waiting.
 
 A Snappy block is closed before the new configuration takes effect. A closing
 record is formed with literal length max(0, *B* - *C*), where *B* is the base
@@ -260,18 +274,15 @@ high since the step was accepted, and both FIFOs empty at its acceptance):
 The design bounds a step's latency at 14 cycles when neither the step nor any
 of the nine steps accepted before it needs more than one record transfer
 (*g* = 1). Otherwise the design's bound is 14 plus the sum of *g* - 1 over the
-step and those nine steps. A step that waits in the intake while a changed
-configuration is applied behind an LZ4 block (section Block cut) is delayed
-by up to 10 cycles more.
+step and those nine steps.
 
 The requirement of at most 14 cycles for every step without back-pressure is
 not met by heavy steps and the steps behind them. Over every step of the
 testbench's runs, the worst latency is 39 cycles, for the fourth record
 transfer of a step in the ``capture`` and ``reset_pair`` runs that, like each
 of the nine steps before it, needs four transfers (SLOTS = 4). The worst
-literal byte leaves after 24 cycles in the ``capture`` run, where it waited
-behind an LZ4 block's configuration change, and the ``workload`` run reaches
-15 cycles.
+literal byte leaves after 18 cycles in the ``reset_pair`` run, behind heavy
+steps, and the ``workload`` run reaches 15 cycles.
 
 Throughput
 ~~~~~~~~~~
@@ -397,7 +408,9 @@ or are held data qualified by one:
 
 * CTRL.ENABLE crosses to the core through ``seq_sync``. The core samples a
   held copy of FORMAT, MIN_MATCH and PROP_DELAY, and only while its
-  synchronized ENABLE is high. The copy follows the registers only while
+  synchronized ENABLE is high, at a capture; a change that waits for an LZ4
+  block's end is applied from the core's own copy taken at that capture
+  (section Block cut). The held copy follows the registers only while
   ENABLE is clear and the core's synchronized ENABLE, echoed back through
   ``seq_sync``, is seen low. An APB reset returns the registers to their
   defaults at once but the copy only after that, so the core captures either
@@ -458,7 +471,8 @@ Enable and configuration capture
 --------------------------------
 
 The core accepts steps only while its synchronized ENABLE is high and its
-configuration has been captured. Clearing ENABLE keeps all state, and a step
+configuration has been captured, and not behind an LZ4 block's last step
+while a change waits for that block's end (section Block cut). Clearing ENABLE keeps all state, and a step
 can be accepted up to the fourth ``clk`` edge after the ``apb_pclk`` edge that
 completes the write and never after it. The steps already accepted finish
 normally. When the core sees ENABLE high while ACTIVE is clear, is out of

@@ -122,7 +122,7 @@ reason = "the counter snapshot bank is held stable from the acknowledge until th
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_format", "u_regs.held_min_match", "u_regs.held_prop_delay"]
-reason = "the held configuration words change only while ENABLE is clear and the echo of the core's synchronized ENABLE is low, through an APB reset too, and the core samples them only at a capture or a deferred apply, both while its synchronized ENABLE is high"
+reason = "the held configuration words change only while ENABLE is clear and the echo of the core's synchronized ENABLE is low, through an APB reset too, and the core samples them only at a capture, while its synchronized ENABLE is high; a change that waits for an LZ4 block's end is applied from the core's own copy taken at that capture"
 
 # The grade's abstract and timing models are committed, and make handoff
 # GRADE=1200 writes them again from the grade's routed database.
