@@ -90,6 +90,91 @@ set channel [open $report a]
 puts $channel "router violations $violations"
 close $channel
 
+# slew ECO on the routed database
+# Hold buffers placed on global routes can drive wires that the estimate
+# under-rated: one grade layout left a hold buffer at 366 ps against the
+# 320 ps slew limit once extracted. The detailed route is saved, extracted
+# with the kit's rules, and every driver within a tenth of the slew,
+# capacitance or fanout limit is resized or buffered on those wires. Hold
+# ends that the resizing breaks are padded again. Only the changed cells may
+# move, and their nets are routed again.
+write_db $::env(RESULTS_DIR)/6_1_detail.odb
+set rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -for_timing
+report_scenes $report detailed
+
+proc route_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+proc route_worst_hold {} {
+  set worst 1e9
+  foreach scene {ss_func ff_func ss_shift ff_shift} {
+    set worst [expr {min($worst, [worst_slack -min -scene $scene])}]
+  }
+  return $worst
+}
+
+set slew_before [sta::max_slew_violation_count]
+set eco_before [route_snapshot]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {[route_worst_hold] < 0} {
+  repair_timing -hold -hold_margin 4 -hold_missed_only -setup_margin 10
+}
+set eco_changed {}
+set eco_nets [dict create]
+dict for {name master} [route_snapshot] {
+  if {![dict exists $eco_before $name] || [dict get $eco_before $name] ne $master} {
+    lappend eco_changed $name
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set eco_nets [$net getName] $net
+      }
+    }
+  }
+}
+set channel [open $report a]
+puts $channel "slew eco: $slew_before slew violations before, [llength $eco_changed] cells changed: [lsort $eco_changed]"
+close $channel
+if {[llength $eco_changed]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $eco_changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [dict values $eco_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set eco_drc_report $::env(REPORTS_DIR)/6_route_eco_drc.rpt
+  detailed_route -output_drc $eco_drc_report -verbose 1
+  set channel [open $eco_drc_report]
+  set eco_violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  extract_parasitics -ext_model_file $rules -for_timing
+  report_scenes $report "slew eco"
+  set channel [open $report a]
+  puts $channel "slew eco: router violations $eco_violations, slew violations after [sta::max_slew_violation_count]"
+  close $channel
+} else {
+  global_route -end_incremental
+}
+
 # fill
 # Each threshold flavour has its own implant, so gaps take fillers of the
 # flavour around them.
