@@ -77,7 +77,13 @@ set goal {}
 if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
     set goal [list -goal $::env(SYNTH_GOAL)]
 }
-synthesize -effort high {*}$goal -stages $out_dir/stages
+# A grade in a fixed outline may name another draw: the result moves by some 2%
+# with the order in which the gates are met.
+set seed {}
+if {[info exists ::env(SYNTH_SEED)] && $::env(SYNTH_SEED) ne ""} {
+    set seed [list -seed $::env(SYNTH_SEED)]
+}
+synthesize -effort high {*}$goal {*}$seed -stages $out_dir/stages
 set seconds [expr {[clock seconds] - $start}]
 
 write_netlist $out_dir/$top.v

@@ -13,6 +13,8 @@ SYNTH_NLDM = $(SYNTH_KIT)/lib/NLDM
 SYNTH_CELL_LIBS = $(patsubst $(ASAP7_NLDM)/%,$(SYNTH_NLDM)/%,$(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))))
 SYNTH_MACRO_LIBS = $(SYNTH_NLDM)/fakeram_256x64.lib $(SYNTH_NLDM)/fakeregfile_128x64.lib
 SYNTH_GOAL ?=
+# SYNTH_SEED names another draw of the synthesis (0, the default, when empty).
+SYNTH_SEED ?=
 SYNTH_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 SYNTH_TOOL_FILES = $(SYNTH_SCRIPT) tools/tools.mk
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
@@ -26,7 +28,7 @@ define synthesize
 	@SYNTH_TOP='$(TOP)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' \
 	SYNTH_SDC='$(FUNC_SDC)' FLOW_HOME='$(FLOW_HOME)' GATESYN_CACHE='$(abspath $(SYNTH_DIR)/cache)' \
-	SYNTH_PLATFORM='$(SYNTH_KIT)' SYNTH_GOAL='$(SYNTH_GOAL)' \
+	SYNTH_PLATFORM='$(SYNTH_KIT)' SYNTH_GOAL='$(SYNTH_GOAL)' SYNTH_SEED='$(SYNTH_SEED)' \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log >&2; exit 1; }
 	@! grep -E '\[SDC-[0-9]+\]' $(SYNTH_DIR)/synth.log >&2 || { echo "synthesis: a constraint failed or matched nothing" >&2; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
