@@ -56,7 +56,7 @@ endef
 
 # synthesis
 $(SYNTH_NETLIST).sha256: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) $(SYNTH_LIBS),$(TOP) $(RTL_INCLUDES) $(SYNTH_VERSION) $(SYNTH_GOAL))
+	$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) $(SYNTH_LIBS),$(TOP) $(RTL_INCLUDES) $(SYNTH_VERSION) $(SYNTH_GOAL) $(SYNTH_SEED))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	$(synthesize)
