@@ -209,13 +209,13 @@ included, so the macros are clocked in scan shift.
 .. csv-table::
    :header: chains, clock, flops, shifted data at ``scan_out``
 
-   "0, 3, 6, 9, 12, 15, 18, 21, 24", ``clk``, 440 each, true
-   the other 19 of 0 to 27, ``clk``, 441 each, inverted
+   "5, 11, 16, 22, 27", ``clk``, 442 each, true
+   the other 23 of 0 to 27, ``clk``, 441 each, inverted
    28, ``apb_pclk``, 96, true
 
 ``SDFHx1`` has only a QN output, so each stage inverts the shifted data. A
 chain of *n* flops returns the bit shifted in *n* clocks earlier, inverted when
-*n* is odd. The 12,435 flip-flops split into 12,339 on ``clk`` and 96 on
+*n* is odd. The 12,449 flip-flops split into 12,353 on ``clk`` and 96 on
 ``apb_pclk``. No chain mixes the two clocks or ends on a synchronizer's first
 stage.
 
@@ -430,7 +430,7 @@ workload, 19.15 GB/s at 1.2 GHz (run r25), and latency is that of the
 
 What is the same: the die, core, pins (each shape, layer and place), supply
 pins, macro places and orientations, the abstract's obstructions, the scan
-chains (29, at most 441 flops) and the macro clock gates. The abstract
+chains (29, at most 442 flops) and the macro clock gates. The abstract
 differs only in the line that names its source, and ``make check_abstract
 GRADE=1200`` holds its outline, pins, pin layers and supply pins to the
 1.0 GHz abstract. The models have the same arcs.

@@ -520,7 +520,7 @@ invert). Synthesis maps every register to DFFHQNx1, and the flow swaps each
 for SDFHx1 after the floorplan and stitches the chains by location after the
 first global placement. A chain holds at most 450 flip-flops (the limit is
 500), never mixes the two clock domains, and never ends on a synchronizer's
-first stage. With 12,339 flip-flops on ``clk`` and 96 on ``apb_pclk`` this
+first stage. With 12,353 flip-flops on ``clk`` and 96 on ``apb_pclk`` this
 gives 29 chains (K = 29): 28 on ``clk`` and one on ``apb_pclk``, which takes
 the highest port number. ``scan_en`` has a buffer tree and is the test enable
 of every clock gate, the macro clock gates included, so the macros are

@@ -53,8 +53,10 @@ while its valid is low.
        first cycle after it ends
    * - ``config``
      - every ``apb_pslverr`` case, writes while enabled, Snappy cuts, an
-       LZ4 block kept to its end through a configuration change, counters
-       and STATUS
+       LZ4 block kept to its end through a configuration change, ENABLE
+       cleared by a CTRL write or an APB reset around the last step of an
+       LZ4 block whose change waits (22 cases, the next blocks queued
+       behind it), counters and STATUS
    * - ``errors``
      - every protocol error and its outcome
    * - ``capture`` (APB at the core period)
@@ -101,9 +103,8 @@ above the 85% goal. The fourth survivor is ``rtl/seq_scan.v:143``, bit 6 of
 check's report names the ``apb_reset`` run as the one that kills it. Why no
 run meets it at 0.833 ns rests on reading the runs, not on a proof: the
 runs keep APB at 10 ns, so their steps fall differently against the APB
-clock and the one case that exposed the bit no longer arises. The testbench
-is locked, so the survivor is listed as a miss, and a test that sets up that
-case directly waits for the lock to be lifted.
+clock and the one case that exposed the bit no longer arises. The survivor
+is listed as a miss; no run sets up that case directly.
 
 Bad-input tests
 ---------------
@@ -123,6 +124,12 @@ read.
 Known weaknesses
 ----------------
 
+* The ``config`` run's cases of ENABLE cleared around an LZ4 block's last
+  step place the CTRL write or the APB reset by the count of steps accepted,
+  at the testbench's fixed phase between ``clk`` and ``apb_pclk``; they
+  reached from 4 cycles before to 11 cycles after the last step's acceptance
+  for the write, and from before it to 13 cycles after for the reset, and a
+  change of the pipeline's timing could move them.
 * The ``capture`` run reaches a capture with steps in flight only with the
   APB clock near the core period, and only FORMAT changes are fast enough;
   MIN_MATCH and PROP_DELAY changes need a second write.
