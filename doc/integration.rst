@@ -164,10 +164,10 @@ in the figures below.
 .. csv-table::
    :header: clock, corner, min latency (ps), max latency (ps), skew (ps), mean register arrival (ps)
 
-   ``clk``, SS, 227.7, 298.9, 71.3, 260.9
-   ``clk``, FF, 134.2, 174.1, 39.9, 154.0
-   ``apb_pclk``, SS, 119.1, 139.1, 20.0, 128.9
-   ``apb_pclk``, FF, 68.0, 79.7, 11.8, 73.9
+   ``clk``, SS, 205.3, 292.4, 87.1, 254.5
+   ``clk``, FF, 119.7, 171.2, 51.5, 149.8
+   ``apb_pclk``, SS, 70.6, 87.1, 16.5, 78.0
+   ``apb_pclk``, FF, 40.0, 51.5, 11.5, 44.8
 
 Latency runs from the clock pin to the register and macro clock pins, the
 minimum with the 5% early derate and the maximum with the 5% late one, so the
@@ -175,10 +175,11 @@ skew holds the derate spread too. The top's clock tree must clock the
 neighbours' port registers at the arrival on the block's clock pin plus its
 mean register arrival. The figures are the flow's final report on the ECO
 layout under the updated kit, one corner at a time
-(``build/eco/eco_read/7_final_timing.rpt``, rising edges, run r19). Run r12
-found the sign-off command's mean arrivals within 1 ps of the flow's; runs
-r17 and r19 did not compare them. The earliest ``clk`` pin at SS is the
-clock pin of window bank 1, behind its gate.
+(``build/eco/eco_read/7_final_timing.rpt``, rising edges, run r26). The
+sign-off command's mean arrivals on the same layout are 253.1 ps for ``clk``
+and 77.7 ps for ``apb_pclk`` at SS, within 1.4 ps of the flow's. The
+earliest ``clk`` pin at SS is the clock pin of window bank 3
+(``u_literal.u_bank3``), behind its gate.
 
 In shift mode both clocks run at 5 ns, in phase, from the tester. The clock
 gates pass the clock while ``scan_en`` is high, and the tree reads the same
@@ -226,10 +227,10 @@ The block has one supply, VDD and VSS. Its supply pins are the M9 straps:
 upright, 2.0 um wide at a 6.0 um pitch for each net (VDD from x = 6.24 to
 182.24 um, VSS from 3.24 to 185.24 um, by their outer edges), and in the east
 margin, from x = 186.24 um to the east edge, M9 over each M8 strap (section
-Abutment and keep-out). In the workload the block draws 60.2 mW at TT on the
-frozen layout and 60.6 mW on the ECO layout, 38.3 mW of it in the macros by
-their typical views and the specification's 3 mW a macro (sign-off runs r19
-and r20),
+Abutment and keep-out). In the workload the block draws 60.5 mW at TT on the
+frozen layout and 60.9 mW on the ECO layout, 38.3 mW of it in the macros by
+their typical views and the specification's 3 mW a macro (sign-off, run
+r26),
 so the figures are estimates. Each macro clock pin is gated by its access
 enable, and the macro views charge every clock edge as an access, so the FIFO
 macros draw little while the east port keeps up. Under east back-pressure
@@ -252,18 +253,23 @@ the IR study reads every alignment it solves within it.
 .. csv-table::
    :header: bump map, shift (um), VDD frozen, VDD ECO, VSS frozen, VSS ECO, VDD study, VSS study
 
-   "centred", "(0, 0)", "0.75% (5.2 mV)", "0.76% (5.3 mV)", "0.67% (4.7 mV)", "0.68% (4.7 mV)", "0.75%", "0.67%"
-   "vdd_1", "(3.12, 20)", "1.13% (7.9 mV)", "1.13% (7.9 mV)", "0.73% (5.1 mV)", "0.74% (5.2 mV)", "1.13%", "0.73%"
-   "vdd_2", "(3.12, 28.5)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.74% (5.2 mV)", "0.75% (5.2 mV)", "1.03%", "0.74%"
-   "vdd_3", "(3.12, 10)", "1.02% (7.1 mV)", "1.02% (7.1 mV)", "0.72% (5.0 mV)", "0.73% (5.1 mV)", "1.01%", "0.72%"
-   "vdd_4", "(3.12, 30)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.72% (5.1 mV)", "0.73% (5.1 mV)", "1.02%", "0.72%"
-   "vss_1", "(28.12, 46.4)", "0.71% (4.9 mV)", "0.72% (5.0 mV)", "0.92% (6.5 mV)", "0.92% (6.5 mV)", "0.70%", "0.92%"
-   "vss_2", "(28.12, 0)", "0.68% (4.8 mV)", "0.69% (4.8 mV)", "0.88% (6.2 mV)", "0.88% (6.2 mV)", "0.68%", "0.88%"
+   "centred", "(0, 0)", "0.71% (5.0 mV)", "0.72% (5.0 mV)", "0.64% (4.5 mV)", "0.65% (4.5 mV)", "0.70%", "0.64%"
+   "vdd_1", "(3.12, 20)", "1.13% (7.9 mV)", "1.14% (8.0 mV)", "0.68% (4.8 mV)", "0.69% (4.8 mV)", "1.13%", "0.68%"
+   "vdd_2", "(3.12, 28.5)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.66% (4.6 mV)", "0.67% (4.7 mV)", "1.03%", "0.66%"
+   "vdd_3", "(3.12, 10)", "1.02% (7.1 mV)", "1.02% (7.1 mV)", "0.68% (4.8 mV)", "0.69% (4.8 mV)", "1.01%", "0.68%"
+   "vss_1", "(28.12, 46.4)", "0.68% (4.8 mV)", "0.70% (4.9 mV)", "0.92% (6.5 mV)", "0.92% (6.5 mV)", "0.69%", "0.92%"
+   "vss_2", "(28.12, 0)", "0.68% (4.7 mV)", "0.69% (4.8 mV)", "0.88% (6.2 mV)", "0.88% (6.2 mV)", "0.68%", "0.88%"
    "vss_3", "(28.12, 3.5)", "0.66% (4.6 mV)", "0.67% (4.7 mV)", "0.85% (5.9 mV)", "0.85% (5.9 mV)", "0.66%", "0.85%"
+   "vdd_4", "(3.12, 30)", "1.03% (7.2 mV)", "1.03% (7.2 mV)", "0.66% (4.6 mV)", "0.67% (4.7 mV)", "1.02%", "0.66%"
+   "vss_4", "(25, 46.4)", "0.70% (4.9 mV)", "0.72% (5.0 mV)", "0.73% (5.1 mV)", "0.73% (5.1 mV)", "0.70%", "0.73%"
+   "vss_5", "(20, 20)", "0.66% (4.6 mV)", "0.67% (4.7 mV)", "0.68% (4.8 mV)", "0.69% (4.8 mV)", "0.66%", "0.68%"
+   "vss_6", "(25, 3.5)", "0.68% (4.8 mV)", "0.69% (4.8 mV)", "0.67% (4.7 mV)", "0.68% (4.8 mV)", "0.68%", "0.67%"
 
-The sign-off figures are from run r25 (the centred map from the whole
+The sign-off figures are from run r26 (the centred map from the whole
 sign-off runs, the others from ``make ir_worst``), and the study figures are
-``make ir_study`` on the frozen layout in the same run. ``vdd_4`` was listed
+``make ir_study`` on the frozen layout in the same run, whose three worst
+alignments of each rail are the listed ``vdd_1`` to ``vdd_3`` and ``vss_1``
+to ``vss_3`` (``make ir_listed`` passed). ``vdd_4`` was listed
 as the 1.2 GHz grade's second worst VDD alignment in release 1.3's study.
 
 The limit is 3% on each rail. Sign-off's ir check reads the static drop with
@@ -281,7 +287,8 @@ the rail in x and y. With the macro clocks gated the FIFO macros draw little
 in the workload, and the worst drop at those maps fell from 2.94% to 1.14%.
 
 Two further readings are kept as records, on the ECO layout at the centred
-map and the worst map of each rail (``make ir_records``, run r19). With the
+map and the worst map of each rail (``make ir_records``, run r19, on release
+1.2's layout; not repeated on the current layouts). With the
 testbench's ``backpressure`` run as the workload the block draws 57.9 mW and
 the drop reads at most 1.25% on VDD and 1.01% on VSS. With the power of the
 SS corner the drop reads at most 1.39% of 0.63 V (8.8 mV) on VDD and 1.13%
@@ -425,7 +432,7 @@ views, from the grade's routed database.
 The budgets are taken as in section Port budgets, from the mean arrival of
 each clock at its registers on the layout, and the neighbours' side of them
 shrinks in the same proportion. Throughput is 15.96 bytes a cycle in the
-workload, 19.15 GB/s at 1.2 GHz (run r25), and latency is that of the
+workload, 19.15 GB/s at 1.2 GHz (run r26), and latency is that of the
 1.0 GHz design in cycles (specification, Latency).
 
 What is the same: the die, core, pins (each shape, layer and place), supply
@@ -447,10 +454,9 @@ keep-out are the 1.0 GHz design's.
 Power and drop
 ~~~~~~~~~~~~~~
 
-In the workload at TT the grade draws 71.3 mW, against 60.5 mW for the
-1.0 GHz ECO layout (sign-off's power check in run r25). The split below is
-``make power_groups`` on release 1.3's layout (run r24), which run r25 did not
-repeat:
+In the workload at TT the grade draws 71.2 mW, against 60.9 mW for the
+1.0 GHz ECO layout (sign-off's power check in run r26). The split below is
+``make power_groups`` on the grade's layout (run r26):
 
 .. csv-table::
    :header: group, mW, share
@@ -458,48 +464,56 @@ repeat:
    "window banks (four macros)", "22.76", "32.0%"
    "literal FIFO (two macros)", "7.46", "10.5%"
    "record FIFO (four macros)", "14.92", "20.9%"
-   "clock tree (buffers and clock gates)", "6.28", "8.8%"
-   "logic", "19.78", "27.8%"
-   "total", "71.20", ""
+   "clock tree (buffers and clock gates)", "6.33", "8.9%"
+   "logic", "19.77", "27.8%"
+   "total", "71.23", ""
 
 Each macro carries the specification's 3.6 mW allowance at 1.2 GHz beside its
 view's power (``make power_groups``).
 
 Sign-off's ir check on the grade's layout, in the workload at TT, at every
-map of ``signoff/bump_maps.txt`` (run r25; the centred map from the whole
+map of ``signoff/bump_maps.txt`` (run r26; the centred map from the whole
 sign-off run, the others from ``make ir_worst``), as % of 0.7 V:
 
 .. csv-table::
    :header: bump map, VDD, VSS
 
-   "centred", "0.76%", "0.73%"
-   "``vdd_1``, (3.12, 20) um", "1.12%", "0.79%"
-   "``vdd_2``, (3.12, 28.5) um", "1.01%", "0.86%"
-   "``vdd_3``, (3.12, 10) um", "0.99%", "0.74%"
-   "``vdd_4``, (3.12, 30) um", "1.01%", "0.85%"
-   "``vss_1``, (28.12, 46.4) um", "0.84%", "0.90%"
-   "``vss_2``, (28.12, 0) um", "0.85%", "0.90%"
-   "``vss_3``, (28.12, 3.5) um", "0.83%", "0.90%"
+   "centred", "0.88%", "0.82%"
+   "``vdd_1``, (3.12, 20) um", "1.12%", "0.89%"
+   "``vdd_2``, (3.12, 28.5) um", "1.01%", "0.84%"
+   "``vdd_3``, (3.12, 10) um", "0.99%", "0.88%"
+   "``vdd_4``, (3.12, 30) um", "1.01%", "0.84%"
+   "``vss_1``, (28.12, 46.4) um", "0.83%", "0.93%"
+   "``vss_2``, (28.12, 0) um", "0.80%", "0.91%"
+   "``vss_3``, (28.12, 3.5) um", "0.77%", "0.92%"
+   "``vss_4``, (25, 46.4) um", "0.80%", "0.98%"
+   "``vss_5``, (20, 20) um", "0.75%", "0.96%"
+   "``vss_6``, (25, 3.5) um", "0.74%", "0.96%"
+
+The grade's IR study of run r26 picks (25, 46.4), (20, 20) and (25, 3.5) um
+as its worst VSS alignments, where the drop peaks at the clock root buffer
+``clkbuf_0__013098_`` near the core's centre, and they were listed as
+``vss_4`` to ``vss_6``.
 
 The worst VDD reading lies at the literal FIFO's high macro
-(``u_outfifo.u_lit_hi``), as on the 1.0 GHz layouts (1.13% there).
+(``u_outfifo.u_lit_hi``), as on the 1.0 GHz layouts (1.14% there).
 
 With a backlog draining under east back-pressure, both ports of every FIFO
 macro are clocked in every cycle. ``make ir_backlog`` solves that state at
 every alignment of the IR study, with each FIFO macro at its every-edge
 clock power on both pins (6.46 mW at 0.833 ns), its leakage and the 3.6 mW
 allowance, and every other instance at its workload power: 83.9 mW in the
-macros and 26.1 mW in the logic in run r24. In run r25 the study read at
-most 2.856% on VDD (bump map at (3.12, 20) um, at ``u_outfifo.u_lit_hi``)
-and 2.353% on VSS (at (28.12, 46.4) um). The limit there is 3% less the
-0.075 points that probes between the study's points read above its worst,
-2.925%; the VDD reading is 0.069 points inside it. The wider straps over the FIFO macros took the drop at the worst
+macros and 26.1 mW in the logic in run r26. The study read at most 2.854%
+on VDD (bump map at (3.12, 20) um, at ``u_outfifo.u_lit_hi``) and 2.351% on
+VSS (at (28.12, 46.4) um), in run r26. The limit there is 3% less the 0.075
+points that probes between the study's points read above its worst, 2.925%;
+the VDD reading is 0.071 points inside it. The wider straps over the FIFO macros took the drop at the worst
 alignment from 3.179% to 2.857% on VDD (run r23).
 
 Two records on the grade's layout, at the centred map and the worst map of
 each rail (``make ir_records GRADE=1200 IR_RECORD_CONFIG=elaenia_seq_1200
 IR_RECORD_RUN=backpressure_stall``, made on the grade's layout before run
-r24 and recorded with it, on release 1.3's layout; run r25 did not repeat
+r24 and recorded with it, on release 1.3's layout; runs r25 and r26 did not repeat
 them): with the activity of
 the testbench's back-pressure run over its long-stall phase (5,123 to
 8,952 ns) the block draws 69.9 mW, 49.2 mW of it in the macros, and the
@@ -511,19 +525,21 @@ its macro power lies below that of the study's every-edge state.
 Sign-off coverage
 -----------------
 
-The layouts of the mended RTL have the whole sign-off runs of run r25, which
-end SIGNOFF OPEN on the latency goal alone (section Status of the README).
+The current layouts have the whole sign-off runs of run r26, which end
+SIGNOFF OPEN on the latency goal alone (section Status of the README).
 Two of the sign-off command's notes bear on the hand-off.
 
 Its DRC deck runs on a fifth of the die's 260 windows of 10 um in a whole
-run, drawn by the seed. On each of the three layouts of run r25 the whole
+run, drawn by the seed. On each of the three layouts of run r26 the whole
 run covered 52 windows and found no marker beyond the rules that stock
 blocks break too. The other windows are not checked, and no further seeds
 were drawn on these layouts.
 
 Its comparison of the RTL with the synthesized netlist leaves register
-compare points to 20,000 random cycles: ``u_trim.s6_records[1]`` on the
-frozen and ECO netlists (and ``u_trim.s6_extra[0]`` and ``u_trim.s6_records[1]`` and ``[2]`` on the grade's, run r25).
+compare points to 64 random runs of 20,000 cycles: ``u_trim.s6_records[1]``
+and ``[2]`` on the frozen netlist, ``[1]`` on the ECO netlist, and
+``u_trim.s6_extra[0]`` and ``u_trim.s6_records[1]`` to ``[3]`` on the
+grade's (run r26).
 The equivalence tool proves the routed, ECO and grade netlists equal to the RTL
 as a whole, at all 390 outputs and 1,176 macro input pins with ``scan_en`` at
 0, and ``make signoff`` runs the three proofs. That settles the points at every
@@ -560,6 +576,10 @@ Open items
   figure of a path through a macro are estimates.
 * The abstract has not been used at a top level, and no DRC or LVS was run
   on it.
-* ``make signoff`` has not been run as a whole on the layouts of the mended
-  RTL; run r25 ran its parts one by one, and the latency requirement is not
-  met (specification, Latency).
+* ``make signoff`` has not been run as a whole on the current layouts; run
+  r26 ran its parts one by one, and the latency requirement is not met
+  (specification, Latency).
+* The signal pins' places along the edges follow the frozen flow's layout,
+  and they moved with the current RTL's netlist; the outline, pin layers
+  and supply pins did not. A top that placed against an earlier abstract
+  takes the pins of the one in ``views/``.

@@ -14,8 +14,8 @@ Reference model
 ``model/decode.py`` rebuilds blocks from records and literals, and
 ``model/match_finder.py`` turns byte streams into steps.
 ``model/make_cases.py`` writes the workload case in ``tests/cases/`` with its
-expected records and literal stream. ``model/test_model.py`` holds 68 tests
-(about 8 s).
+expected records and literal stream. ``model/test_model.py`` holds 73 tests
+(about 3 s).
 
 Testbench
 ---------

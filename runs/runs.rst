@@ -251,3 +251,12 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0 (router)
      - 0 (deck)
      - 8,503 frozen, 8,810 ECO, 8,659 grade
+   * - r26 the LZ4 block kept to its end without a hang or a slower step, a forward reference: new frozen layout with a slew ECO in the route stage, ECO on it and the 1.2 GHz grade (synthesis seed 2), whole sign-off of all three
+     - 19f956c (RTL 1da1e43)
+     - all three SIGNOFF OPEN (latency goal alone, 39 cycles against 14, pending); the grade's slew check passes
+     - +105.0 frozen, +95.4 ECO, +65.6 grade (period 833)
+     - 0
+     - +8.6 frozen, +9.0 ECO, +6.3 grade, at FF
+     - 0 (router)
+     - 0 (deck)
+     - 8,555 frozen, 8,840 ECO, 8,691 grade

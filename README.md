@@ -34,45 +34,45 @@ chip integration needs is in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below is from run r25, the first layouts of the RTL that mends
-the snapshot handshake under a reset pair, the LZ4 block cut and the capture
-under an APB reset (commit b4a63aa), laid out by the frozen flow, then the
-kit-update ECO on that database and the 1.2 GHz grade, in one build. The
-three whole sign-offs ran one at a time on commit 6aad92f. The frozen
-design and the ECO gave SIGNOFF OPEN, every check passing but the latency
-goal, which the pending list holds. The grade gave SIGNOFF FAIL: beside the
-latency goal, two hold buffers exceed the 320 ps slew limit at SS (worst
-345.5 ps at `hold15225`), which no ECO stage has fixed yet (section Status). `make signoff` was not run as a whole for these
-layouts; its parts were run one by one on the same build (runs/r25). Earlier
-figures are kept in `runs/`.
-Power and IR figures rest on the macros' typical views and are estimates.
+Every figure below is from run r26: the frozen flow's layout of the current
+RTL, the kit-update ECO on that database and the 1.2 GHz grade, in one build,
+with the three whole sign-offs run one at a time (on commit 19f956c) and the
+project's own checks beside them. Each sign-off gave SIGNOFF OPEN, every
+check passing but the latency goal, which the pending list holds (section
+Status). `make signoff` was not run as a whole for these layouts; its parts
+were run one by one on the same build (runs/r26). Earlier figures are kept
+in `runs/`. Power and IR figures rest on the macros' typical views and are
+estimates.
 
 | target | limit | frozen | ECO, updated kit | 1.2 GHz grade, updated kit |
 |---|---|---|---|---|
 | throughput (workload) | 15.5 bytes per cycle or more; grade also 18.6 GB/s | 15.96 | 15.96 | 15.96, 19.15 GB/s |
-| latency | 14 cycles for every step without back-pressure | not met: 39 (bench, `capture` run, heavy steps) | not met: 39 (same RTL) | not met: 39 (same RTL) |
-| size | about 50,000 cells | 50,255 cells, 12,435 flops (SLOTS = 4) | same netlist | 53,141 cells from synthesis, 52,969 at sign-off, 12,435 flops |
+| latency | 14 cycles for every step without back-pressure | not met: 39 (bench, `capture` and `reset_pair` runs, heavy steps) | not met: 39 (same RTL) | not met: 39 (same RTL) |
+| size | about 50,000 cells | 49,730 cells, 12,449 flops (SLOTS = 4) | same netlist | 52,924 cells from synthesis, 52,781 at sign-off, 12,449 flops |
 | outline | die 23,600 to 24,200 um2, aspect 1.495 to 1.505 | die 190.350 x 126.900 um (24,155.4 um2, 1.5000), core 183.870 x 122.580 um | unchanged | same as release 1.2 |
-| starting utilization | 53% (grade: within one point, same core) | 53.19% | | 53.98% |
-| setup, both modes, SS/TT/FF | met (grade at 0.833 ns) | +89.9 ps (func, SS) | +81.8 ps (func, SS) | +62.2 ps (func, SS) |
-| hold, both modes, SS/TT/FF | met | +6.9 ps (FF) | +8.6 ps (FF) | +8.0 ps (FF) |
-| clock skew at clk port registers | 50 ps (grade 41.65 ps) | 19.0 ps at SS | 19.3 ps at SS | 25.9 ps at SS |
-| SLVT share | at most 35% of cells | 7.0% (4,493 of 64,460) | 7.0% (4,786 of 68,801) | 9.8% (6,511 of 66,468) |
-| scan chains | at most 500 flops (plan 450) | 29 chains, 96 to 441 flops, all shift through | all shift through | same chains, all shift through |
-| static IR drop, centred bump map | 3% per rail | 0.75% VDD, 0.67% VSS | 0.76% VDD, 0.68% VSS | 0.89% VDD, 0.77% VSS |
-| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 1.13% VDD, 0.73% VSS | 1.13% VDD, 0.74% VSS | 1.12% VDD, 0.79% VSS |
-| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 1.03% VDD, 0.74% VSS | 1.03% VDD, 0.75% VSS | 1.01% VDD, 0.86% VSS |
-| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 1.02% VDD, 0.72% VSS | 1.02% VDD, 0.73% VSS | 0.99% VDD, 0.74% VSS |
-| static IR drop, bump map vdd_4, (3.12, 30) um | 3% per rail | 1.03% VDD, 0.72% VSS | 1.03% VDD, 0.73% VSS | 1.01% VDD, 0.85% VSS |
-| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.71% VDD, 0.92% VSS | 0.72% VDD, 0.92% VSS | 0.84% VDD, 0.90% VSS |
-| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.68% VDD, 0.88% VSS | 0.69% VDD, 0.88% VSS | 0.85% VDD, 0.90% VSS |
-| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.66% VDD, 0.85% VSS | 0.67% VDD, 0.85% VSS | 0.83% VDD, 0.90% VSS |
-| power (workload, TT) | at most 70 mW (aim at 1.0 GHz; the plan expects about 72 mW for the grade) | 60.1 mW (38.3 mW in the macros) | 60.5 mW | 71.3 mW (45.1 mW in the macros) |
+| starting utilization | 53% (grade: within one point, same core) | 53.10% | | 53.99% |
+| setup, both modes, SS/TT/FF | met (grade at 0.833 ns) | +105.0 ps (func, SS) | +95.4 ps (func, SS) | +65.6 ps (func, SS) |
+| hold, both modes, SS/TT/FF | met | +8.6 ps (FF) | +9.0 ps (FF) | +6.3 ps (FF) |
+| clock skew at clk port registers | 50 ps (grade 41.65 ps) | 17.4 ps at SS | 16.8 ps at SS | 13.6 ps at SS |
+| SLVT share | at most 35% of cells | 13.2% (8,437 of 63,924) | 13.7% (9,315 of 68,044) | 9.5% (6,319 of 66,841) |
+| scan chains | at most 500 flops (plan 450) | 29 chains, 96 to 442 flops, all shift through | all shift through | same chains, all shift through |
+| static IR drop, centred bump map | 3% per rail | 0.71% VDD, 0.64% VSS | 0.72% VDD, 0.65% VSS | 0.88% VDD, 0.82% VSS |
+| static IR drop, bump map vdd_1, (3.12, 20) um | 3% per rail | 1.13% VDD, 0.68% VSS | 1.14% VDD, 0.69% VSS | 1.12% VDD, 0.89% VSS |
+| static IR drop, bump map vdd_2, (3.12, 28.5) um | 3% per rail | 1.03% VDD, 0.66% VSS | 1.03% VDD, 0.67% VSS | 1.01% VDD, 0.84% VSS |
+| static IR drop, bump map vdd_3, (3.12, 10) um | 3% per rail | 1.02% VDD, 0.68% VSS | 1.02% VDD, 0.69% VSS | 0.99% VDD, 0.88% VSS |
+| static IR drop, bump map vdd_4, (3.12, 30) um | 3% per rail | 1.03% VDD, 0.66% VSS | 1.03% VDD, 0.67% VSS | 1.01% VDD, 0.84% VSS |
+| static IR drop, bump map vss_1, (28.12, 46.4) um | 3% per rail | 0.68% VDD, 0.92% VSS | 0.70% VDD, 0.92% VSS | 0.83% VDD, 0.93% VSS |
+| static IR drop, bump map vss_2, (28.12, 0) um | 3% per rail | 0.68% VDD, 0.88% VSS | 0.69% VDD, 0.88% VSS | 0.80% VDD, 0.91% VSS |
+| static IR drop, bump map vss_3, (28.12, 3.5) um | 3% per rail | 0.66% VDD, 0.85% VSS | 0.67% VDD, 0.85% VSS | 0.77% VDD, 0.92% VSS |
+| static IR drop, bump map vss_4, (25, 46.4) um | 3% per rail | 0.70% VDD, 0.73% VSS | 0.72% VDD, 0.73% VSS | 0.80% VDD, 0.98% VSS |
+| static IR drop, bump map vss_5, (20, 20) um | 3% per rail | 0.66% VDD, 0.68% VSS | 0.67% VDD, 0.69% VSS | 0.75% VDD, 0.96% VSS |
+| static IR drop, bump map vss_6, (25, 3.5) um | 3% per rail | 0.68% VDD, 0.67% VSS | 0.69% VDD, 0.68% VSS | 0.74% VDD, 0.96% VSS |
+| power (workload, TT) | at most 70 mW (aim at 1.0 GHz; the plan expects about 72 mW for the grade) | 60.5 mW (38.3 mW in the macros) | 60.9 mW | 71.2 mW (45.1 mW in the macros) |
 | DRC, LVS | no error beyond a stock block's | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 52 of 260 windows; 0 shorts, 0 opens | 0 violations in 52 of 260 windows; 0 shorts, 0 opens |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same | 100% lines, 100% branches |
 | mutants | 85%, 70% in control | 27 of 30 (90%), 20 of 20 in control | same | 26 of 30 (86.7%), 20 of 20 in control |
-| banned cells after the kit update | none | | 0 (4,112 replaced by 8,453 cells, 1 SLVT flip-flop swapped to LVT) | 0 (excluded from synthesis on) |
-| other instances changed by the ECO | at most 3% | | 0 of 67,621 (0.00%) | no ECO |
+| banned cells after the kit update | none | | 0 (4,004 replaced by 8,124 cells, 2 SLVT flip-flops swapped to LVT) | 0 (excluded from synthesis on) |
+| other instances changed by the ECO | at most 3% | | 0 of 67,085 (0.00%) | no ECO |
 | macros, pins, outline moved by the ECO | none | | none | same pins and outline as the 1.0 GHz abstract (`make GRADE=1200 check_abstract`) |
 
 ## Building
@@ -85,10 +85,10 @@ Power and IR figures rest on the macros' typical views and are estimates.
 | `make equivalence` | equivalence of the last netlist of the flow with the RTL |
 | `make early` | the sign-off command's early checks on the placed DEF |
 | `make check_layout` | the placed design held to the floorplan and scan targets |
-| `make final` | clock tree, routing, extraction, GDS and the layout picture |
+| `make final` | clock tree, routing with a slew ECO on the detailed-routed database, extraction, GDS and the layout picture |
 | `make ir_offsets` | the floorplan IR estimate with the bump map shifted over one pitch |
 | `make ir_study` | the IR drop of both routed layouts at 374 alignments of the bump map, with sign-off's workload power, and the three worst alignments of each rail |
-| `make bump_maps` | the sign-off bump maps that `signoff/bump_maps.txt` lists: centred, and the three worst alignments of each rail in the studies of the frozen and grade layouts (seven maps beside the centred one) |
+| `make bump_maps` | the sign-off bump maps that `signoff/bump_maps.txt` lists: centred, and the three worst alignments of each rail in the studies of the frozen and grade layouts (ten maps beside the centred one) |
 | `make ir_worst` | sign-off's IR check on both layouts at each of those alignments but the centred one, which the whole runs read |
 | `make ir_listed` | holds `signoff/bump_maps.txt` to the study's worst alignments |
 | `make ir_records` | power and IR on the ECO layout with the testbench's back-pressure run, and IR with the power of the SS corner, at the centred map and the worst map of each rail, as records |
@@ -157,7 +157,11 @@ with no other job on the machine, passed all 14 steps in 670 s (666 s in
 `make ci`; sign-off step 407 s, grade_early 180 s). On commit d5277a8, the RTL of run
 r25, a run of `.ci/run` on a fresh clone, beside a whole sign-off of the
 grade and an IR study on the same machine, passed all 14 steps in 734 s (730 s
-in `make ci`; sign-off step 450 s, grade_early 183 s). Earlier runs: 466 s at commit c53788c, before the grade's
+in `make ci`; sign-off step 450 s, grade_early 183 s). On commit ef74e56,
+the RTL and flow of run r26, a run of `.ci/run` on a fresh clone with an
+empty HOME, beside the grade's IR studies and sign-off's IR checks on the
+same machine, passed all 14 steps in 479 s (476 s in `make ci`; sign-off
+step 302 s, grade_early 96 s). Earlier runs: 466 s at commit c53788c, before the grade's
 steps, on a machine with other jobs; 978 s with every step one after another.
 
 Stages are redone when the content of their inputs changes. Each layout
@@ -200,103 +204,82 @@ integration needs.
 `views/grade_1200/` holds the same set for the 1.2 GHz grade, generated by
 `make GRADE=1200 handoff_views` from the grade's routed database, each
 timing model in a session of its own corner; the grade's `rebuilt` check
-holds them to a fresh build (run r24), and `make GRADE=1200 check_abstract`
+holds them to a fresh build (run r26), and `make GRADE=1200 check_abstract`
 holds its abstract to the 1.0 GHz one.
 
 ## Status
 
-The RTL frozen at aaa816e has three mends (commit b4a63aa), each with a
-testbench run that fails without it:
+None of the three configurations is signed off: each whole sign-off ends
+SIGNOFF OPEN, every check passing but the latency goal, which
+`signoff/pending` holds (run r26, commit 19f956c):
 
-- An APB reset close to a core reset could leave SNAPSHOT_BUSY set and
-  refuse the next SNAPSHOT write. The request toggle is now held through an
-  APB reset and forced to 0 only while the APB side shows CORE_RESET, which
-  it holds seven `apb_pclk` cycles longer so that the acknowledge has
-  followed (run `reset_pair`, 24 reset pairs).
-- A capture that changed the configuration while an LZ4 block was open cut
-  the block, which breaks the LZ4 end-of-block rules. An open LZ4 block now
-  keeps its configuration to its end, and the change is applied once the
-  pipeline has drained; a Snappy block is cut as before (runs `config` and
-  `capture`, whose decoder checks the LZ4 end rules on every block).
-- An APB reset that met a waiting capture let the core capture the register
-  defaults. The core now samples a held copy of the configuration words,
-  which follows the registers only while ENABLE and an echo of the core's
-  synchronized ENABLE are both low (run `reset_pair`, both cases).
-
-The frozen flow laid the block out again, the kit-update ECO ran on that
-database, and the 1.2 GHz grade was built from the same RTL (run r25, routed
-DEF `03a1e196dd8d7c1c`, ECO DEF `1727aa47e6541697`, grade DEF
-`e58dfab85bd524b7`, first 16 hex digits of the sha256). The ECO and grade
-flows are unchanged. The grade's grid keeps the wider M5, M6 and M7 straps
-over the FIFO macros (runs r22, r23).
-
-The requirement of 14 cycles latency for every step is not met. A step that
-needs more than one record transfer delays itself and the steps behind it,
-and the worst measured over every step without back-pressure is 39 cycles
-for a record (run `capture`, where every step takes sixteen matches) and 24
-for a literal byte. The sign-off goal reads the worst over every step, and
-`signoff/pending` holds that miss for all three configurations, so no
-whole sign-off can end SIGNOFF PASS. The grade also fails sign-off's slew
-check on two hold buffers at SS, which the flow's final report does not hold
-to the limit; a scripted ECO stage on the grade's routed database that
-resizes them has not been written. None of the three is signed off:
-
-| configuration | whole sign-off, run r25 |
+| configuration | whole sign-off, run r26 |
 |---|---|
 | `elaenia_seq` | SIGNOFF OPEN, 27 passed; open: goals |
 | `elaenia_seq_eco` | SIGNOFF OPEN, 29 passed; open: goals |
-| `elaenia_seq_1200` | SIGNOFF FAIL, 27 passed; failed: electrical; open: goals |
+| `elaenia_seq_1200` | SIGNOFF OPEN, 28 passed; open: goals |
 
-`signoff run --release` was not run on these layouts, since nothing may be
-open for it.
+The layouts are the frozen flow's on the current RTL (routed DEF
+`c8f5ccdce66160b3`), the kit-update ECO on that database (`56806beb536e08a5`)
+and the 1.2 GHz grade (`b04c82e483d83a85`), first 16 hex digits of the
+sha256. The route stage ends with a slew ECO on the detailed-routed
+database: it extracts the wires with the kit's rules and resizes or buffers
+every driver within a tenth of its slew, capacitance or fanout limit; on
+the grade it resized four hold buffers. The grade is synthesized with seed
+2, the draw that fits the fixed core (53.99% starting utilization).
+`signoff run --release` was not run, since nothing may be open for it.
 
 Open:
 
 - The latency requirement, 14 cycles for every step without back-pressure,
-  is not met (section Status); `signoff/pending` holds it.
-- The grade fails sign-off's electrical check: `hold15225/Y` (345.5 ps) and
-  `hold14205/Y` (320.1 ps) exceed the 320 ps slew limit at SS (run r25).
-- The grade's IR study of run r25 read the grade's layout from before its
-  final build; the study of the final layout did not finish in the run.
-- Run r25 did not run `make signoff` as a whole, `--release`, `make
-  drc_draws`, `make ir_records`, `make GRADE=1200 power_groups` or the
-  breakdown of the backlog drop on these layouts; their last figures, in
-  `runs/`, belong to release 1.3's layouts.
+  is not met. A step that needs more than one record transfer delays itself
+  and the nine steps behind it by *g* - 1 cycles each; the worst over every
+  step of the testbench is 39 cycles for a record and 18 for a literal byte
+  (`capture` and `reset_pair` runs). `signoff/pending` holds the miss for
+  all three configurations, so no whole sign-off can end SIGNOFF PASS.
+- While a configuration change waits for an open LZ4 block's end, the west
+  port stands for 11 cycles behind the block's last step (specification,
+  Block cut).
+- The grade's starting utilization, 53.99%, lies 0.01 points inside the
+  fixed core's one-point tolerance; synthesis draws differ by more than
+  that.
 - Sign-off's DRC has covered 52 of the 260 windows of each layout, the whole
-  run's draw; the other windows are not checked.
-- Sign-off's IR check has read the centred map and the listed maps, which
-  hold the three worst alignments of each rail in the IR studies of the
-  frozen and grade layouts, and both list checks passed (run r25). Elsewhere
-  the figures are the studies', which solve 374 alignments, and probes
-  between their points read up to 0.08 points more (run r16). The listed
-  maps were read with the power of a run of sign-off's power check alone,
-  from the same netlists and workload run as the whole runs.
+  run's draw; the other windows are not checked, and `make drc_draws` was
+  not run on these layouts.
+- Sign-off's IR check has read the centred map and the ten listed maps,
+  which hold the three worst alignments of each rail in the IR studies of
+  the frozen and grade layouts; every reading passes, at most 1.14% (run
+  r26). Elsewhere the figures are the studies', which solve 374 alignments,
+  and probes between their points read up to 0.08 points more (run r16).
+  The listed maps were read with the power of a run of sign-off's power
+  check alone, from the same netlists and workload run as the whole runs.
 - The drop with a backlog draining, both FIFO ports clocked in every cycle,
   is solved only for the grade, by the project's IR study and not by
-  sign-off: at most 2.856% on VDD and 2.353% on VSS of 3%, with the study's
-  0.075-point probe margin 2.931% and 2.428% (run r25). For the 1.0 GHz
-  layouts that state draws up to release 1.1's power, which no run computes
-  for them.
+  sign-off: at most 2.854% on VDD and 2.351% on VSS of 3%, with the study's
+  0.075-point probe margin 2.929% and 2.426% (run r26). For the 1.0 GHz
+  layouts that state draws up to release 1.1's power, which no run
+  computes for them.
 - The power saving rests on the fakeram views, which charge every clock
   edge as an access. A production SRAM whose clock power depends on its
   enable would save less.
-- Sign-off's comparison of the synthesized netlist with the RTL leaves one
-  compare point, `u_trim.s6_records[1]`, resting on 20,000 random cycles
-  on the frozen and ECO netlists (three on the grade's, `u_trim.s6_extra[0]` and `u_trim.s6_records[1]` and `[2]`). The equivalence tool proves
-  the routed, ECO and grade netlists equal to the RTL as a whole, but not
-  register by register.
+- Sign-off's comparison of the synthesized netlist with the RTL leaves
+  register compare points to 64 random runs of 20,000 cycles:
+  `u_trim.s6_records[1]` and `[2]` on the frozen netlist, `[1]` on the ECO
+  netlist, and `u_trim.s6_extra[0]` and `u_trim.s6_records[1]` to `[3]` on
+  the grade's. The equivalence tool proves the routed, ECO and grade
+  netlists equal to the RTL as a whole, but not register by register.
 - Scan capture is neither timed nor simulated; the scan check shifts only.
 - The macros have typical views only, so power, IR drop and paths through
   them are estimates.
-- Three mutants survive the testbench at 1.0 GHz. That `~cut_pending` in
-  `seq_intake` changes no output rests on reading the RTL, with no proof run,
-  and the two BLOCKS counter terms survive because the runs are too short to
-  reach them (`doc/verification.rst` lists the other known weaknesses).
-  26 of 30 (86.7%), 20 of 20 in controlANTS
-- The `reset_pair` scenarios of an APB reset against a waiting capture hit
-  their window through the testbench's fixed phase between `clk` and
-  `apb_pclk`; a change of the drain timing could move them off it unnoticed.
-  The testbench allows a step 10 cycles of extra latency while it waits
-  behind an LZ4 block's configuration change, a figure taken from
-  measurement, and its reference model does not cover ENABLE set again
-  after such a block has ended but before the change is applied.
+- Three mutants survive the testbench at 1.0 GHz and four at 1.2 GHz
+  (`doc/verification.rst` lists them with the other known weaknesses).
+  That `~cut_pending` in `seq_intake` changes no output rests on reading
+  the RTL, with no proof run; the two BLOCKS counter terms survive because
+  the runs are too short to reach them; the grade's fourth is
+  `seq_scan.v:143`.
+- The testbench's cases of ENABLE cleared around an LZ4 block's last step,
+  and of an APB reset against a waiting capture, hit their windows through
+  the fixed phase between `clk` and `apb_pclk`; a change of the pipeline's
+  timing could move them off it unnoticed.
+- The flow places the signal pins, so their places along the edges moved
+  with the new netlist; the outline, pin layers and supply pins did not.
