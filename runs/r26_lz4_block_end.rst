@@ -78,9 +78,10 @@ Three changes of the flow come with this run:
   violation, no router violation and the slack within 0.35 ps.
 * The grade's synthesis takes seed 2. The default draw of the mended RTL
   came to 54,171 cells and started at 54.31%, over the one point that the
-  fixed core allows; the floorplan stopped. Four draws at seed 0 with the
-  best kept (``-tries 4``) and a build at the highest effort kept the same
-  netlist. Seeds 1, 2 and 3 started at 54.02%, 53.99% and 54.03%; seed 2
+  fixed core allows; the floorplan stopped. Four draws (seeds 0 to 3), of
+  which the synthesis keeps the best by its own estimate of delay and
+  area, kept seed 0's netlist, and so did a build at the highest effort.
+  Built alone, seeds 1, 2 and 3 started at 54.02%, 53.99% and 54.03%; seed 2
   fits, by 0.01 points.
 * None else: the frozen flow, the ECO and the grade's layout settings are
   release 1.3's.
