@@ -161,7 +161,9 @@ in `make ci`; sign-off step 450 s, grade_early 183 s). On commit ef74e56,
 the RTL and flow of run r26, a run of `.ci/run` on a fresh clone with an
 empty HOME, beside the grade's IR studies and sign-off's IR checks on the
 same machine, passed all 14 steps in 479 s (476 s in `make ci`; sign-off
-step 302 s, grade_early 96 s). Earlier runs: 466 s at commit c53788c, before the grade's
+step 302 s, grade_early 96 s); a second run on commit dda560b, with no other
+job on the machine, passed all 14 steps in 400 s (397 s in `make ci`).
+Earlier runs: 466 s at commit c53788c, before the grade's
 steps, on a machine with other jobs; 978 s with every step one after another.
 
 Stages are redone when the content of their inputs changes. Each layout
