@@ -291,7 +291,8 @@ With the east port ready and no step that needs more than one record transfer,
 ``in_ready`` stays high in every cycle while the core is active, so the block
 takes 16 bytes per cycle. Each extra record transfer costs one cycle.
 ``in_ready`` also falls when a FIFO holds more than its credit threshold
-(section Credits).
+(section Credits), and for 11 cycles behind an LZ4 block's last step while a
+configuration change waits for that block's end (section Block cut).
 
 Memories
 --------
