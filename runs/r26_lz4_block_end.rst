@@ -275,7 +275,8 @@ Run by hand on the same build, each with the make target and arguments that
 * ``GRADE=1200 power_groups``: window banks 22.76 mW, literal FIFO 7.46,
   record FIFO 14.92, clock tree 6.33, logic 19.77, total 71.23 mW.
 * ``.ci/run`` on a fresh clone of commit ef74e56 with an empty HOME, beside
-  the grade's IR studies: 14 of 14 steps passed in 479 s.
+  the grade's IR studies: 14 of 14 steps passed in 479 s; on commit dda560b,
+  with no other job on the machine, 14 of 14 in 400 s.
 
 Not run
 -------

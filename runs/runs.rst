@@ -260,3 +260,45 @@ otherwise. Slack is in ps, area in um2 of standard cells (macros apart).
      - 0 (router)
      - 0 (deck)
      - 8,555 frozen, 8,840 ECO, 8,691 grade
+
+Continuous-integration runs
+---------------------------
+
+Runs of ``.ci/run`` with an empty HOME, each in a fresh clone with an empty
+build folder, all 14 steps passing. The README's step table is from the run
+on dda560b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - machine
+     - whole run (s)
+     - ``make ci`` (s)
+   * - c53788c (before the grade's steps)
+     - other jobs on the machine
+     - not recorded
+     - 466
+   * - d2dd86c
+     - an IR study of eight single-thread processes beside it
+     - 666
+     - 663
+   * - cb2d10c
+     - no other job
+     - 670
+     - 666 (sign-off step 407, grade_early 180)
+   * - d5277a8 (RTL of run r25)
+     - a whole sign-off of the grade and an IR study beside it
+     - 734
+     - 730 (sign-off step 450, grade_early 183)
+   * - ef74e56 (RTL and flow of run r26)
+     - the grade's IR studies and sign-off's IR checks beside it
+     - 479
+     - 476 (sign-off step 302, grade_early 96)
+   * - dda560b (RTL and flow of run r26)
+     - no other job
+     - 400
+     - 397 (sign-off step 241, grade_early 105)
+
+Before the steps ran in lanes, the same steps one after another took 978 s of
+``make ci`` on a quiet machine (before the grade's steps).

@@ -122,7 +122,7 @@ threads and runs alone, after synthesis and the tests that need no build.
 The sign-off, which needs no build either, starts after place, beside a lane
 with the checks of the placed design, the grade's steps and the kit-update
 test. The grade's placement takes eight threads beside the sign-off's four,
-so the run holds twelve threads for that half minute and at most eight
+so the run holds twelve threads for those 15 seconds and at most eight
 otherwise. Each step writes its log to
 `build/ci/STEP.log`, and `build/ci/times.txt` gives each step's start,
 length, threads and result. After a failure no further step starts, and
@@ -130,41 +130,29 @@ length, threads and result. After a failure no further step starts, and
 
 | step | what it runs | start (s) | seconds | threads |
 |---|---|---|---|---|
-| model | model tests | 0 | 5 | 1 |
-| synth | synthesis | 0 | 51 | 4 |
-| checks_bad | bad-input tests of the layout check, IR estimate, IR study, ECO, views, hand-off SDC, DRC windows, abstract check and power groups | 5 | 29 | 2 |
-| place | floorplan to global placement with the flow's checks, and its picture | 51 | 24 | 8 |
-| equivalence | equivalence of the placed netlist with the RTL | 75 | 18 | 4 |
-| signoff | sign-off's lock, design, bench, mutants and coverage | 75 | 377 | 4 |
-| grade_synth | the grade's kit update and synthesis | 93 | 93 | 4 |
-| layout | layout check, and the bad-input test of the flow's checks on the placed design | 186 | 18 | 4 |
-| grade_place | the grade's floorplan to global placement with the flow's checks | 204 | 31 | 8 |
-| early | sign-off's early checks on the placed DEF | 235 | 174 | 4 |
-| grade_equivalence | equivalence of the grade's placed netlist with the RTL | 409 | 22 | 4 |
-| kit_update_bad | bad-input test of the kit update | 431 | 99 | 4 |
-| grade_layout | layout check of the grade's placed design | 452 | 10 | 4 |
-| grade_early | sign-off's early checks on the grade's placed DEF | 462 | 201 | 4 |
-| total | | | 663 | 12 at most (grade_place beside signoff) |
+| model | model tests | 0 | 4 | 1 |
+| synth | synthesis | 0 | 32 | 4 |
+| checks_bad | bad-input tests of the layout check, IR estimate, IR study, ECO, views, hand-off SDC, DRC windows, abstract check and power groups | 4 | 24 | 2 |
+| place | floorplan to global placement with the flow's checks, and its picture | 32 | 12 | 8 |
+| equivalence | equivalence of the placed netlist with the RTL | 44 | 11 | 4 |
+| signoff | sign-off's lock, design, bench, mutants and coverage | 44 | 241 | 4 |
+| grade_synth | the grade's kit update and synthesis | 55 | 55 | 4 |
+| layout | layout check, and the bad-input test of the flow's checks on the placed design | 110 | 12 | 4 |
+| grade_place | the grade's floorplan to global placement with the flow's checks | 122 | 15 | 8 |
+| early | sign-off's early checks on the placed DEF | 137 | 101 | 4 |
+| grade_equivalence | equivalence of the grade's placed netlist with the RTL | 238 | 12 | 4 |
+| kit_update_bad | bad-input test of the kit update | 250 | 62 | 4 |
+| grade_layout | layout check of the grade's placed design | 285 | 7 | 4 |
+| grade_early | sign-off's early checks on the grade's placed DEF | 292 | 105 | 4 |
+| total | | | 397 | 12 at most (grade_place beside signoff) |
 
 The figures are from one run of `.ci/run` with an empty HOME, in a fresh
-clone of commit d2dd86c with an empty build folder, while an IR study of
-eight single-thread processes ran on the same machine; it passed all 14
-steps in 666 s, 663 s of them in `make ci`. The grade's steps form a chain
-of their own after place, in whichever lane is free, and the grade's early
-sign-off checks end the run. The run is within the 20-minute aim with
-537 s to spare. A second run of `.ci/run` on a fresh clone of commit cb2d10c,
-with no other job on the machine, passed all 14 steps in 670 s (666 s in
-`make ci`; sign-off step 407 s, grade_early 180 s). On commit d5277a8, the RTL of run
-r25, a run of `.ci/run` on a fresh clone, beside a whole sign-off of the
-grade and an IR study on the same machine, passed all 14 steps in 734 s (730 s
-in `make ci`; sign-off step 450 s, grade_early 183 s). On commit ef74e56,
-the RTL and flow of run r26, a run of `.ci/run` on a fresh clone with an
-empty HOME, beside the grade's IR studies and sign-off's IR checks on the
-same machine, passed all 14 steps in 479 s (476 s in `make ci`; sign-off
-step 302 s, grade_early 96 s); a second run on commit dda560b, with no other
-job on the machine, passed all 14 steps in 400 s (397 s in `make ci`).
-Earlier runs: 466 s at commit c53788c, before the grade's
-steps, on a machine with other jobs; 978 s with every step one after another.
+clone of commit dda560b with an empty build folder and no other job on the
+machine: it passed all 14 steps in 400 s, 397 s of them in `make ci`. The
+grade's steps form a chain of their own after place, in whichever lane is
+free, and the grade's early sign-off checks end the run. The run is within
+the 20-minute aim with 800 s to spare. The run records list the times of
+other runs.
 
 Stages are redone when the content of their inputs changes. Each layout
 stage runs at its own fixed thread count, whatever target builds it, so one
